@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/yawl_srsce.toml
 JOBS ?= 4
 PLACED_DB = build/flow/results/asap7/yawl_srsce/base/3_place.odb
 
-.PHONY: cell-targets picture all cases model-test unit test bench-signoff mutants synth floorplan place early floorplan-check ci signoff clean
+.PHONY: cell-targets picture all cases model-test unit test bench-signoff mutants synth floorplan place cts grt route final early floorplan-check ci signoff clean
 
 all: test
 
@@ -33,6 +33,9 @@ synth floorplan:
 
 place:
 	$(MAKE) -C flow place NUM_CORES=$(JOBS)
+
+cts grt route final:
+	$(MAKE) -C flow $@ NUM_CORES=$(JOBS)
 
 early: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(PLACED_DB) --out build/signoff/early

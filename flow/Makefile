@@ -12,7 +12,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(WOR
 RESULTS = $(WORK_HOME)/results/asap7/yawl_srsce/base
 REPORTS = $(WORK_HOME)/reports/asap7/yawl_srsce/base
 
-.PHONY: synth floorplan place check-place report-place bumps clean
+.PHONY: synth floorplan place check-place report-place cts grt route final check-final bumps clean
 
 synth:
 	$(ORFS) synth
@@ -33,6 +33,30 @@ check-place:
 report-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_timing \
 	  MULTIPLIER_REGISTERS='*u_lane*u_multiplier*p_*'
+
+# Clock tree, routing and the final database with its GDS. Each stage starts from the saved database of the one
+# before it.
+cts:
+	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# Clock and utilization targets of the routed database, one corner a session. The limits can be overridden
+# (PORT_SPREAD_PS, INSERTION_MAX_PS, UTILIZATION_MAX) for the run that must fail.
+check-final:
+	for corner in slow fast; do \
+	  rm -f $(REPORTS)/6_check_$$corner.rpt; \
+	  CHECK_CORNER=$$corner $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/final_check.tcl \
+	    RUN_LOG_NAME_STEM=6_check_$$corner || exit 1; \
+	  grep -q '^FINAL CHECK' $(REPORTS)/6_check_$$corner.rpt || exit 1; \
+	done
 
 # Supply feed points for sign-off's IR-drop check, from the grid of the floorplan.
 bumps:

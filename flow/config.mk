@@ -81,7 +81,11 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
 # CLOCK TREE
-# Port budgets follow the tree, so the constraints are read again after it and timing repair runs from the hook.
+# The root gate and wake register are fixed at the clock pin first. Port budgets follow the tree, so the
+# constraints are read again after it, the fabric tree is balanced and the SRAM clocks are moved, and timing repair
+# runs from the hook. Wide buffers keep the insertion delay, and with it the derated part of every path, short.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export PROJECT_SDC = $(FLOW_DIR)/yawl_srsce.sdc

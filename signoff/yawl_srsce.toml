@@ -74,3 +74,14 @@ output_ns = [0.0, 2.0]
 name = "irq"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "fabric_rst_n"]
+reason = "each reset pin reaches only its own two-stage synchronizer, which synchronizes assertion and release"
+
+# Full load: two symbols back to back, from the first SRS beat offered to the last weight accepted.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
