@@ -251,6 +251,29 @@ stopped.
 
 The fabric domain is small and stays on, with its register groups behind leaf gates.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built by the flow's tree builder from ``BUFx12_ASAP7_75t_L`` buffers, with clock wires estimated on M5.
+Three steps of our own surround it:
+
+- Before the tree, every clock gate is upsized (the root to ``ICGx5``, the others to ``ICGx4``, LVT). With the x1 gate
+  of the wrapper the root gate drove its first buffers with a 177 ps edge, and an SRAM's own gate took 208 ps into the
+  macro's clock pin. The root gate is then placed on the second row at the clock pin, with the wake register beside it.
+- After the tree, the fabric tree is delayed at its pin by a chain of ``BUFx4_ASAP7_75t_R`` buffers until its mean
+  arrival at the crossing registers matches the core tree's. The core tree passes three gates, so without the chain
+  the shadow copy missed hold by about 0.6 ns.
+- Each SRAM's gate takes its clock higher up the register tree, through buffers only and never past another gate,
+  until the SRAM sees the edge 80 ps before the registers beside the gate, or the unit gate is reached. The SRAM inputs
+  need 50 ps of hold, and 80 ps at the slow corner is about 45 ps at the fast one. Only the two delay buffers reach
+  the full offset (89 and 94 ps). The bank gates sit two buffer levels below the bank unit's gate, which gives the
+  banks -36 to +10 ps, so their inputs take hold buffers.
+
+The constraints are then read again, so that the port budgets count from the new mean arrivals, and timing is repaired
+with both corners loaded. In run e the core registers see the edge at about 590 ps at the slow corner, the root gate
+at about 50 ps. The wake path into the root gate therefore has about 941 - 28 - 540 ps, and it closes at +0.9 ps
+after repair at global route.
+
 Reset
 -----
 
@@ -319,8 +342,8 @@ Scan
 ----
 
 Full scan uses 12 chains. Plain flops are swapped to ``SDFHx1`` after the floorplan and stitched by location after
-global placement, 1,142 or 1,143 flops a chain. The reset synchronizers stay off the chains. A chain that passes from
-``fabric_clk`` flops to ``clk`` flops does so through a ``DLLx1`` lockup latch.
+global placement, 1,219 or 1,220 flops a chain (14,630 flops in run e). The reset synchronizers stay off the
+chains. A chain that passes from ``fabric_clk`` flops to ``clk`` flops does so through a ``DLLx1`` lockup latch.
 
 Size
 ----
@@ -360,5 +383,6 @@ A 256-PRB symbol takes about 152,000 cycles (143 us at one lane, run ``test=prb2
 The bank read into a lane operand register has 941 - 28 = 913 ps, less 240 ps of access (218 ps with a 10% derate),
 1.05 x 250 ps of mux and wire, about 27 ps of clock derate on the unshared branches and 30 ps of setup, which leaves
 about 350 ps before the early macro clock is counted. The first placement measured the arrival at 528 ps, +356 ps of
-slack. The wake path into the root gate has about 941 - 28 - 300 ps, because the root gate sees the clock one
-insertion delay earlier than the wake register.
+slack. The wake path into the root gate has 941 - 28 ps less the insertion delay below the root gate, because the
+root gate sees the clock that much earlier than the wake register. We planned on 300 ps. The built tree gives about
+540 ps (run e), and the path closes with little to spare.

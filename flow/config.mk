@@ -6,8 +6,11 @@ export DESIGN_NICKNAME = yawl_srsce
 export PLATFORM = asap7
 
 # SOURCES
-export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+# Expanded once: the flow reads the variable many times a stage.
+ifeq ($(origin VERILOG_FILES),undefined)
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+endif
 export SDC_FILE = $(FLOW_DIR)/yawl_srsce.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 941
 

@@ -85,3 +85,8 @@ reason = "each reset pin reaches only its own two-stage synchronizer, which sync
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_wstrb", "st6_tkeep"]
+reason = "registers are 32-bit words at word addresses and take whole-word writes, and section type 6 beats are always full, as the interface specification states"
