@@ -52,8 +52,12 @@ ci:
 	sh .ci/run
 
 # FULL SIGN-OFF
+# From a clean checkout: the flow to the GDS, the project's own checks on the routed database (a miss becomes a row
+# in signoff/pending), then every sign-off check in both modes. RECORD=--record renews runs/signoff.csv.
 signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+	$(MAKE) final JOBS=$(JOBS)
+	JOBS=$(JOBS) sh scripts/own_checks.sh
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(RECORD)
 
 clean:
 	rm -rf build/flow build/signoff

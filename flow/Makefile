@@ -50,8 +50,10 @@ final:
 
 # Clock and utilization targets of the routed database, one corner a session. The limits can be overridden
 # (PORT_SPREAD_PS, INSERTION_MAX_PS, UTILIZATION_MAX) for the run that must fail.
+CHECK_CORNERS ?= slow fast
+
 check-final:
-	for corner in slow fast; do \
+	for corner in $(CHECK_CORNERS); do \
 	  rm -f $(REPORTS)/6_check_$$corner.rpt; \
 	  CHECK_CORNER=$$corner $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/final_check.tcl \
 	    RUN_LOG_NAME_STEM=6_check_$$corner || exit 1; \

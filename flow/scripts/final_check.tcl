@@ -1,5 +1,5 @@
 # Holds the routed database to the clock and utilization targets of the plan, at one corner a session
-# (CHECK_CORNER = slow or fast). The report ends in PASS or FAIL, and the flow's target fails on FAIL.
+# (CHECK_CORNER = slow or fast). CHECK_STAGE names another routed database than 6_final. The report ends in PASS or FAIL, and the flow's target fails on FAIL.
 # PORT_SPREAD_PS, INSERTION_MAX_PS and UTILIZATION_MAX override the limits, for the run that must fail.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -8,11 +8,16 @@ set lib_files [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LI
 foreach lib_file $lib_files {
   read_liberty $lib_file
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "6_final"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
 
 set port_spread_limit [expr {[info exists ::env(PORT_SPREAD_PS)] ? $::env(PORT_SPREAD_PS) : 30.0}]
 set insertion_limit [expr {[info exists ::env(INSERTION_MAX_PS)] ? $::env(INSERTION_MAX_PS) : 400.0}]
@@ -99,8 +104,8 @@ dict for {clock ports} $port_groups {
     "%s insertion delay: mean %.1f ps, %.1f to %.1f ps over %d registers, skew %.1f ps (limit %.0f ps)" \
     $clock $mean $minimum $maximum $count [expr {$maximum - $minimum}] $insertion_limit]
 
-  set port_cells [concat [get_cells -of_objects [all_fanout -from $inputs -endpoints_only -flat]] \
-    [get_cells -of_objects [all_fanin -to $outputs -startpoints_only -flat]]]
+  set port_cells [concat [get_cells -of_objects [get_fanout -from $inputs -endpoints_only -flat]] \
+    [get_cells -of_objects [get_fanin -to $outputs -startpoints_only -flat]]]
   set port_pins [lsort -unique [clock_pins_of [lsort -unique $port_cells]]]
   lassign [summary $port_pins] mean minimum maximum count
   set spread [expr {max($maximum - $mean, $mean - $minimum)}]
@@ -110,7 +115,7 @@ dict for {clock ports} $port_groups {
 }
 
 set channel [open $report_file w]
-puts $channel "corner $corner"
+puts $channel "corner $corner, database $stage"
 foreach line $lines {
   puts $channel $line
 }

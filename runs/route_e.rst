@@ -1,0 +1,67 @@
+Run e: clock tree, routing and the first full sign-off
+=====================================================
+
+Run e takes RTL 89283ce (``MAC_LANES`` = 1) from synthesis through the clock tree, global and detailed routing to
+the GDS with the flow of commit 1fcd3d8 and later, at 8 threads to placement, 8 for the tree, 10 for global routing
+and 14 for detailed routing. Synthesis, floorplan and placement repeat run c's settings, except that the flow's
+constraints no longer time ``scan_en`` for setup.
+
+Clock tree
+----------
+
+The first attempt on this placement used the wrapper's ``ICGx1`` gates. The root gate drove its first buffers with a
+177 ps edge and each SRAM's gate took 208 ps into the macro's clock pin, so the core registers saw the edge at 836 ps
+(mean at the crossing registers) and the four ungated registers, which the builder balances to the rest, at 971 ps.
+The wake path into the root gate then missed by 407 ps.
+
+.. code-block:: text
+
+     2   25.5  177.3  234.4 ^ u_root_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+     2   10.3  111.1  345.5 ^ clkbuf_0_root_clk/Y (BUFx12_ASAP7_75t_L)
+     1   25.9  208.1  818.5 ^ u_bank_array/u_bank0.u_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+
+With every gate upsized before the tree (``flow/scripts/pre_cts.tcl``) the same builder gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner
+     - ``ICGx1`` gates
+     - upsized gates
+   * - mean arrival at the core crossing registers
+     - 836 ps
+     - 591 ps
+   * - fabric tree at the crossing registers, before and after the chain
+     - 229 to 828 ps (18 buffers)
+     - 221 to 587 ps (11 buffers)
+   * - SRAM clock ahead of the registers beside its gate
+     - -216 to -99 ps
+     - -36 to +10 ps (banks), 89 and 94 ps (delay buffers)
+   * - worst setup / hold before repair
+     - -406.6 / -594.9 ps
+     - -125.4 / -97.7 ps
+   * - worst setup / hold after repair
+     - not run
+     - +1.9 / +6.3 ps (7,414 hold buffers)
+
+The bank gates reach the bank unit's gate two buffer levels up, and the script never passes a gate, so the banks get
+no early clock and their inputs take hold buffers. Most of the 7,414 hold buffers sit on the bank inputs and the scan
+shift paths.
+
+Global routing
+--------------
+
+No overflow, 18.9% of the derated resources (M2 38.9%, M3 28.4%, M4 19.9%, M5 7.5%, M6 12.2%, M7 1.2%), 878,148 um
+of wire. Repair with global-route parasitics ends at +0.9 ps setup and +10.0 ps hold, with 121 resized cells and 468
+more hold buffers. The stage takes 20 minutes.
+
+Detailed routing
+----------------
+
+The first detailed route (all iterations allowed, 12 threads) took 35 minutes and 37 GB for its first iteration,
+which left 31,892 violations, most of them on M2 (9,594 end-of-line keep-out, 6,756 recheck, 3,000 shorts). Its
+second iteration had reached 17,060 at 70% after 33 minutes and 42 GB. At that pace a clean route would not have
+ended in time for a sign-off run in the same session, so the run was stopped, and the route was taken again with
+``DETAILED_ROUTE_END_ITERATION = 1`` to reach a GDS and a full sign-off run on it. The router counts that setting
+from zero, so the second route also ran two iterations. The routed database of run e therefore carries the
+violations left after the second iteration, and the routing and deck checks fail on them.
