@@ -67,5 +67,45 @@ clocks before the clock tree. A record of each run that decided something is bes
      - not run
      - not read
      - cts_trial.rst
+   * - e, clock tree
+     - 89283ce, gates upsized, fabric tree balanced, SRAM gates moved up
+     - clock tree with repair
+     - +1.9 ps
+     - 0
+     - +6.3 ps
+     - not routed
+     - not run
+     - 7,414 hold buffers added
+     - route_e.rst
+   * - e, global route
+     - as above
+     - global route with repair
+     - +0.9 ps
+     - 0
+     - +10.0 ps
+     - 0 (18.9% used)
+     - not run
+     - 128,977 without taps
+     - route_e.rst
+   * - e, routed
+     - as above, two detailed-routing iterations
+     - GDS
+     - -2.556 ns (scan_en, free in the functional mode)
+     - not read
+     - -28.6 ps at SS, -24.9 ps at FF
+     - 3,571 router violations
+     - not finished
+     - 128,977 without taps and fill
+     - route_e.rst, signoff_e.rst
 
 Runs b, c and d ran side by side at four threads each. The mutants are recorded in mutants.rst.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 89283ce, the RTL of run e. The results of run e call for no RTL change: the wake
+path and every other setup path close after repair at global route, the power ratios measured on the clock-tree
+database (3.1% idle, 20.2% partial) lie well inside their limits, and the scan chains of the routed database shift
+through. What remains open is physical (the clock tree's balance after routing, the
+routing violations) and is worked in the flow. The freeze fixes the die at 265.572 x 192.24 um (core 261.252 x
+187.92 um). From here on an RTL change needs a reason from a report, a review or a failing test, written here with it.

@@ -65,3 +65,30 @@ ended in time for a sign-off run in the same session, so the run was stopped, an
 ``DETAILED_ROUTE_END_ITERATION = 1`` to reach a GDS and a full sign-off run on it. The router counts that setting
 from zero, so the second route also ran two iterations. The routed database of run e therefore carries the
 violations left after the second iteration, and the routing and deck checks fail on them.
+
+The second iteration ended at 3,571 violations (1,490 end-of-line keep-out, 1,275 of them on M2, 788 recheck, 621
+metal spacing, 328 end-of-line, 259 shorts and 85 cut spacing), after 47 minutes and 43 GB at its peak. Filling, extraction and
+the GDS took 7 minutes.
+
+Routed clock tree
+-----------------
+
+The routed tree is not balanced. Extracted at the slow corner, the core registers see the edge from 256 to 635 ps
+(mean 408 ps), where the estimate at global route gave 425 to 667 ps, and the port registers spread 164 ps from their
+mean (101 ps at the fast corner). The builder balanced the branches against the M5 wire estimate, so the branches
+that it evened out with delay buffers stay late while the wire-heavy ones become faster once routed, and the four
+ungated core registers, behind the longest chain of delay buffers, end last. This is the cause of the port-skew and
+hold misses of the sign-off run (signoff_e.rst). The next run builds the tree against the layer that the clock nets
+are routed on, keeps the ungated registers out of the balancing chain, and repairs timing once more on the routed
+database.
+
+Own checks on the routed database (``scripts/own_checks.sh`` with ``CHECK_STAGE=5_route``):
+
+.. code-block:: text
+
+   MISS   clock_targets_slow: clk insertion delay: mean 408.0 ps, 255.5 to 634.9 ps over 14264 registers, skew 379.3 ps (limit 400 ps);clk port registers: mean 471.0 ps, 424.8 to 634.9 ps over 556 registers, 163.9 ps from the mean (limit 30 ps);fabric_clk insertion delay: mean 527.4 ps, 515.6 to 543
+   MISS   clock_targets_fast: clk port registers: mean 278.9 ps, 250.1 to 379.6 ps over 556 registers, 100.8 ps from the mean (limit 30 ps), run on build/flow/results/asap7/yawl_srsce/base/5_route.odb
+   pass   clock_targets negative run: limits of zero fail
+   pass   cell_targets: pass  SLVT share 23.0% (29725 of 128977 cells), at most 25%;pass  flops behind a clock gate 99.9% (14626 of 14647; sources {'gate': 14626, 'port': 21}), at least 92%
+   pass   fourstate_reset: run without reset failed as it should
+   pass   scan_shift: 12 chains, 1219 to 1220 flops, 2504 shift cycles

@@ -9,7 +9,7 @@ gds = "build/flow/results/asap7/yawl_srsce/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc", "constraints/scan.sdc"]
+sdc = ["constraints/func.sdc", "constraints/scan.sdc", "constraints/func_mode.sdc"]
 
 [[mode]]
 name = "shift"

@@ -6,10 +6,13 @@ and gives one 16+16-bit combining weight per antenna, UE and 4-PRB subband, with
 Section type 6 channel information from the fronthaul can replace a UE's local estimates. The block is hardened flat
 on ASAP7 at 1.0625 GHz (941 ps) with eight 256x128 estimate banks and two 64x28 delay-domain buffers.
 
-![placed layout](runs/place.png)
+![routed layout](runs/route.png)
 
-**The block is not signed off.** It has been carried through detailed placement only. The clock tree, routing,
-power, IR drop and the full sign-off run are still open (see runs/).
+**The block is not signed off.** Run e takes it from synthesis to a routed GDS (`make final`), with detailed routing
+stopped after two iterations, so 3,571 routing violations remain. The clock tree is unbalanced after routing (skew up
+to 379 ps). The sign-off run on the GDS did not finish in the session; the checks that finished are in
+runs/signoff_e.rst, and every miss is in signoff/pending.
+RTL is frozen at 89283ce (runs/README.rst).
 
 ## Targets and results
 
@@ -18,14 +21,14 @@ power, IR drop and the full sign-off run are still open (see runs/).
 | 64-PRB symbol, full load, to finished weights | at most 75,000 cycles (82,000 at one lane) | 55,823 cycles | bench `test=workload`, `MAC_LANES` = 1 |
 | 256-PRB symbol | within the 500 us slot | about 151,900 cycles (143 us) | bench `test=prb256` |
 | wake, first SRS beat offered to its acceptance | at most 4 cycles | 3 cycles | bench `test=workload` |
-| setup at SS with OCV | met | +29.0 ps after detailed placement, ideal clocks; not routed | runs/place_abc_mapping.rst, run c |
-| hold at FF | met | -6.9 ps before the clock tree and hold repair | run c |
-| SLVT share of cells | at most 25% | 24.6% after placement | run c, `scripts/cell_targets.py` |
-| flops behind clock gates | at least 92% | 99.9% | run c, `scripts/cell_targets.py` |
-| idle standard-cell power | at most 12% of full load | not measured (needs the routed database) | |
-| partial-load power | at most 40% of full load | not measured (needs the routed database) | |
-| static IR drop per rail | at most 2% | not measured | |
-| cells | about 50,000 placed (estimate) | 124,789 placed, taps included, at `MAC_LANES` = 1 | run c |
+| setup at SS with OCV | met | +0.9 ps at global route; routed, -2.556 ns, all from `scan_en`, which the functional mode left free | run e, runs/signoff_e.rst |
+| hold at FF | met | +10.0 ps at global route; routed, -24.9 ps (51 endpoints, -28.6 ps at SS) | run e, runs/signoff_e.rst |
+| SLVT share of cells | at most 25% | 23.0% routed | run e, `scripts/cell_targets.py` |
+| flops behind clock gates | at least 92% | 99.9% routed | run e, `scripts/cell_targets.py` |
+| idle standard-cell power | at most 12% of full load | 3.1% (clock-tree database, estimated parasitics; SRAM power is an estimate) | run e, `tests/power/run.sh` |
+| partial-load power | at most 40% of full load | 20.2% (as above) | run e, `tests/power/run.sh` |
+| static IR drop per rail | at most 2% | 1.06% VDD, 1.68% VSS (an estimate: SRAM power from typical-only views) | run e, sign-off `ir` |
+| cells | about 50,000 placed (estimate) | 128,977 routed without taps and fill, at `MAC_LANES` = 1 | run e |
 
 ## Test command
 
@@ -36,7 +39,15 @@ against the reference model's vectors (eleven runs, all passing), its coverage o
 and 16 of 20 caught, runs/mutants.rst). `make ci` runs everything that CI runs: the model's self tests, the unit
 benches, the four-state run from power-up, the test command, the flow through placement with its checks, the early
 sign-off on the placed database, the floorplan check and the cell-target check. It takes a little over an hour at
-eight threads, most of it synthesis and placement.
+eight threads, most of it synthesis and placement. The test command includes the coverage check (90% of lines and
+branches, no exclusions).
+
+`make signoff` rebuilds everything from a clean checkout: the flow to the GDS (`make final`), the project's own checks
+on the routed database (`scripts/own_checks.sh`: clock insertion and port-register spread at both corners,
+utilization, SLVT share, flops behind gates, the four-state reset run, a scan shift through every chain and power at
+TT for idle, partial and full load), then `signoff run` with every check in both modes. An own check that misses
+writes its figure into signoff/pending under a key without a colon. The flow takes about three hours at 8 to 14
+threads, most of it detailed routing, and needs about 43 GB of memory at 14 threads.
 
 ## Tools
 
