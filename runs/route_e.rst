@@ -92,3 +92,8 @@ Own checks on the routed database (``scripts/own_checks.sh`` with ``CHECK_STAGE=
    pass   cell_targets: pass  SLVT share 23.0% (29725 of 128977 cells), at most 25%;pass  flops behind a clock gate 99.9% (14626 of 14647; sources {'gate': 14626, 'port': 21}), at least 92%
    pass   fourstate_reset: run without reset failed as it should
    pass   scan_shift: 12 chains, 1219 to 1220 flops, 2504 shift cycles
+   ERROR  power: POWER FAIL power of the full run (see build/own_checks/power.log)
+
+The power run on the routed database stopped in its report step (``invalid command name "ns"`` in
+tests/power/power.tcl, line 83, after the extraction and the per-SRAM report), so the routed power ratios were not
+measured. The ratios on the clock-tree database (estimated parasitics) were 3.1% idle and 20.2% partial.
