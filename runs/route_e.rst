@@ -97,3 +97,18 @@ Own checks on the routed database (``scripts/own_checks.sh`` with ``CHECK_STAGE=
 The power run on the routed database stopped in its report step (``invalid command name "ns"`` in
 tests/power/power.tcl, line 83, after the extraction and the per-SRAM report), so the routed power ratios were not
 measured. The ratios on the clock-tree database (estimated parasitics) were 3.1% idle and 20.2% partial.
+
+The stop came from the script being edited while it ran, not from the script itself. The same script, run alone on
+run e's 6_final.odb with extracted parasitics (``sh tests/power/run.sh``, 35 minutes), gives at TT:
+
+.. code-block:: text
+
+   run         window ns    length ns   total mW   cells mW   clock mW  macros mW    leak mW  coverage
+   full       446-105463       105017     29.437     27.176      6.942      2.261      1.642    100.0%
+   partial     445-52974        52529      5.941      4.501      1.430      1.440      1.746    100.0%
+   idle      52974-76668        23694      2.129      0.840      0.356      1.289      1.774    100.0%
+   idle standard-cell power      3.1% of full load (limit 12%)
+   partial-load power           20.2% of full load (limit 40%)
+
+Each bank draws 0.145, 0.131 and 0.129 mW (full, partial, idle) and each delay buffer 0.549, 0.194 and 0.129 mW. SRAM
+power rests on the typical-only views and is an estimate, and activity from a zero-delay run leaves glitch power out.

@@ -40,6 +40,7 @@ switch $::env(PARASITICS) {
     error "unknown parasitics source $::env(PARASITICS)"
   }
 }
+report_parasitic_annotation
 
 # ACTIVITY
 sta::redirect_string_begin

@@ -25,8 +25,8 @@ RTL is frozen at 89283ce (runs/README.rst).
 | hold at FF | met | +10.0 ps at global route; routed, -24.9 ps (51 endpoints, -28.6 ps at SS) | run e, runs/signoff_e.rst |
 | SLVT share of cells | at most 25% | 23.0% routed | run e, `scripts/cell_targets.py` |
 | flops behind clock gates | at least 92% | 99.9% routed | run e, `scripts/cell_targets.py` |
-| idle standard-cell power | at most 12% of full load | 3.1% (clock-tree database, estimated parasitics; SRAM power is an estimate) | run e, `tests/power/run.sh` |
-| partial-load power | at most 40% of full load | 20.2% (as above) | run e, `tests/power/run.sh` |
+| idle standard-cell power | at most 12% of full load | 3.1% (routed, extracted; SRAM power is an estimate) | run e, `tests/power/run.sh` |
+| partial-load power | at most 40% of full load | 20.2% of 29.4 mW (as above) | run e, `tests/power/run.sh` |
 | static IR drop per rail | at most 2% | 1.06% VDD, 1.68% VSS (an estimate: SRAM power from typical-only views) | run e, sign-off `ir` |
 | cells | about 50,000 placed (estimate) | 128,977 routed without taps and fill, at `MAC_LANES` = 1 | run e |
 
