@@ -254,25 +254,42 @@ The fabric domain is small and stays on, with its register groups behind leaf ga
 Clock tree
 ~~~~~~~~~~
 
-The tree is built by the flow's tree builder from ``BUFx12_ASAP7_75t_L`` buffers, with clock wires estimated on M5.
-Three steps of our own surround it:
+The tree is built by the flow's tree builder from ``BUFx12_ASAP7_75t_L`` buffers, without its dummy loads, and with
+clock wires estimated at M7's resistance and capacitance. Estimates at that layer came within 9 ps (mean over the
+core registers, 4 ps standard deviation) of the arrivals that the routed and extracted tree of run e gave at the slow
+corner; the platform's default and M5 overstated the wire-built branches against the buffer-built ones by 48 to 65
+ps. The dummy loads of run e (130 on one gate's tree) were sized up by timing repair and stayed where they stood, up to
+75 um from their leaf net's registers, which gave those registers a 92 ps edge at TT.
+
+Steps of our own surround the tree:
 
 - Before the tree, every clock gate is upsized (the root to ``ICGx5``, the others to ``ICGx4``, LVT). With the x1 gate
   of the wrapper the root gate drove its first buffers with a 177 ps edge, and an SRAM's own gate took 208 ps into the
   macro's clock pin. The root gate is then placed on the second row at the clock pin, with the wake register beside it.
-- After the tree, the fabric tree is delayed at its pin by a chain of ``BUFx4_ASAP7_75t_R`` buffers until its mean
-  arrival at the crossing registers matches the core tree's. The core tree passes three gates, so without the chain
-  the shadow copy missed hold by about 0.6 ns.
-- Each SRAM's gate takes its clock higher up the register tree, through buffers only and never past another gate,
-  until the SRAM sees the edge 80 ps before the registers beside the gate, or the unit gate is reached. The SRAM inputs
-  need 50 ps of hold, and 80 ps at the slow corner is about 45 ps at the fast one. Only the two delay buffers reach
-  the full offset (89 and 94 ps). The bank gates sit two buffer levels below the bank unit's gate, which gives the
-  banks -36 to +10 ps, so their inputs take hold buffers.
+- After the tree, every register leaf net that spans more than 30 um (half perimeter) is split into groups of at most
+  that span, each with its own buffer, so that all sinks of the net keep the same number of levels. Routed leaf nets
+  lie on the lower layers, where the wire has about four times the estimate's resistance.
+- The registers ahead of the root gate (the wake and enable registers of the power controller and the core reset
+  synchronizer, all of them port registers) take the clock through the tree builder's chain of delay buffers, which
+  overshot the port registers' mean by 78 ps in run e. The chain is shortened by whole buffers (24 ps each at the slow
+  corner) until their mean arrival is nearest the port registers' mean.
+- The fabric tree is delayed at its pin by a chain of ``BUFx4_ASAP7_75t_R`` buffers until its mean arrival at the
+  crossing registers matches the core tree's. The core tree passes three gates, so without the chain the shadow copy
+  missed hold by about 0.6 ns.
+- Each SRAM's gate is placed beside the macro's clock pin, in the pin channel: left to the placer, the gate of bank 6
+  stood in the neighbouring channel, and its routed wire around the bank gave the macro's clock pin a 105 ps edge at
+  TT. The gate's clock pin is then moved up the register tree, through buffers only and never past another gate,
+  until the SRAM sees the edge 80 ps before the registers beside the gate, or the unit gate is reached. The SRAM
+  inputs need 50 ps of hold, and 80 ps at the slow corner is about 45 ps at the fast one. Only the two delay buffers
+  reach the full offset; the bank gates sit two buffer levels below the bank unit's gate, which gives the banks about
+  -10 to +10 ps, so their inputs take hold buffers.
+- Every signal port whose net meets anything but buffers gets a buffer beside its pin. The flow buffers the ports
+  before scan is stitched, so 15 scan inputs and outputs met a flop directly.
 
 The constraints are then read again, so that the port budgets count from the new mean arrivals, and timing is repaired
-with both corners loaded. In run e the core registers see the edge at about 590 ps at the slow corner, the root gate
-at about 50 ps. The wake path into the root gate therefore has about 941 - 28 - 540 ps, and it closes at +0.9 ps
-after repair at global route.
+with both corners loaded. Run f's tree (estimated, slow corner): port registers at 548.6 ps mean, 531.0 to 578.3 ps
+(29.8 ps from the mean), the fabric port registers within 11.7 ps of theirs, and the wake path into the root gate
+closed after repair at global route.
 
 Reset
 -----
@@ -343,7 +360,13 @@ Scan
 
 Full scan uses 12 chains. Plain flops are swapped to ``SDFHx1`` after the floorplan and stitched by location after
 global placement, 1,219 or 1,220 flops a chain (14,630 flops in run e). The reset synchronizers stay off the
-chains. A chain that passes from ``fabric_clk`` flops to ``clk`` flops does so through a ``DLLx1`` lockup latch.
+chains. A chain that passes from ``fabric_clk`` flops to ``clk`` flops does so through a ``DLLx1`` lockup latch. The
+latch opens on the falling edge of ``fabric_clk``, which at the functional ratio is a rising edge of ``clk``, so its
+hold check into the next flop's SI pin compares the two sides of one edge. With ``scan_en`` at 0 no SI pin is
+selected, so the functional mode and the flow's constraints drop only that hold check (``constraints/func_mode.sdc``,
+``flow/yawl_srsce.sdc``); the setup check stays. In shift both clocks share one period and phase, the latch opens half
+a period from the capturing edge, and its hold is timed as usual. Run f's hold repair after global routing stalled on
+these endpoints before the exception (-22.8 ps, about 1,900 buffers added without gain).
 
 Size
 ----

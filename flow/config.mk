@@ -81,7 +81,11 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/pre_legalize.tcl
 
 # TIMING REPAIR
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Run e met hold by 10 ps in the flow and missed it by up to 12 ps at sign-off (bank and SRS inputs), which
+# extracts afresh; slews over the Liberty limit (0.337 ns against 0.32) were left after global-route repair.
+export HOLD_SLACK_MARGIN = 20
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
 
 # CLOCK TREE
 # The root gate and wake register are fixed at the clock pin first. Port budgets follow the tree, so the
@@ -89,6 +93,10 @@ export HOLD_SLACK_MARGIN = 10
 # runs from the hook. Wide buffers keep the insertion delay, and with it the derated part of every path, short.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The tree builder's dummy loads (inverters with no output, 130 on one gate's tree in run e) were sized up by timing
+# repair and left where they stood, up to 75 um from the registers of their leaf net, so that the section type 6
+# write registers saw a 92 ps edge at TT. The tree is built without them. CTS_ARGS replaces the stock arguments.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export PROJECT_SDC = $(FLOW_DIR)/yawl_srsce.sdc
@@ -96,3 +104,4 @@ export PROJECT_SDC = $(FLOW_DIR)/yawl_srsce.sdc
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_grt.tcl

@@ -106,6 +106,266 @@ proc mean_latency {pins} {
   return [mean $values]
 }
 
+proc is_register_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [string match BUF* $name] || [string match ICG* $name]} {
+    return 0
+  }
+  return [expr {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [pin_name $iterm]]
+}
+
+proc iterm_xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc half_perimeter {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [iterm_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+
+# Halves a group of sinks along its longer side until each part spans at most the limit.
+proc split_sinks {iterms limit} {
+  lassign [half_perimeter $iterms] dx dy
+  if {$dx + $dy <= $limit || [llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [iterm_xy $iterm] $axis] $iterm]
+  }
+  set keyed [lsort -real -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set first {}
+  set second {}
+  foreach entry [lrange $keyed 0 [expr {$half - 1}]] {
+    lappend first [lindex $entry 1]
+  }
+  foreach entry [lrange $keyed $half end] {
+    lappend second [lindex $entry 1]
+  }
+  return [concat [split_sinks $first $limit] [split_sinks $second $limit]]
+}
+
+proc port_register_pins {} {
+  set inputs [get_ports {srs_tvalid srs_tdata[*] srs_tuser srs_tlast st6_tvalid st6_tdata[*] st6_tkeep[*] st6_tlast \
+    wgt_ready}]
+  set outputs [get_ports {srs_tready st6_tready wgt_valid wgt_data[*] wgt_exponent[*] wgt_subband[*] \
+    wgt_antenna[*] wgt_last}]
+  set cells [lsort -unique [concat [get_cells -of_objects [get_fanout -from $inputs -endpoints_only -flat]] \
+    [get_cells -of_objects [get_fanin -to $outputs -startpoints_only -flat]]]]
+  set pins {}
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# LEAF NETS
+# The routed leaf nets lie on the lower layers, where a wire has about four times the resistance of the estimate
+# that balances the tree. In run e the leaf nets of the section type 6 write gate spanned up to 80 um and gave its
+# registers a 92 ps edge at TT (limit 60 ps). Each register leaf net wider than split_limit (half perimeter) is
+# split into groups of at most that span, and every group gets its own buffer at its centre, so that all sinks
+# of the net keep the same number of levels.
+set split_limit 30.0
+set split_cell BUFx12_ASAP7_75t_L
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match {[BI][UC][FG]*} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    if {[is_register_sink $iterm]} {
+      lappend sinks $iterm
+    } else {
+      incr other
+    }
+  }
+  if {$other || [llength $sinks] < 2} {
+    continue
+  }
+  lassign [half_perimeter $sinks] dx dy
+  if {$dx + $dy <= $split_limit} {
+    continue
+  }
+  set groups [split_sinks $sinks $split_limit]
+  set net_name [$net getName]
+  foreach group $groups {
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $group {
+      lappend pins [sta_pin $iterm]
+      lassign [iterm_xy $iterm] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set n [llength $group]
+    insert_buffer -buffer_cell $split_cell -load_pins $pins -location [list [expr {$sx / $n}] [expr {$sy / $n}]] \
+      -buffer_name clock_split_$split_buffers -net_name clock_split_net_$split_buffers
+    incr split_buffers
+  }
+  incr split_nets
+  puts [format "leaf net %s: %d sinks over %.1f x %.1f um, %d groups" $net_name [llength $sinks] $dx $dy \
+    [llength $groups]]
+}
+puts "leaf nets split: $split_nets, buffers: $split_buffers"
+if {$split_buffers} {
+  estimate_parasitics -placement
+}
+
+# UNGATED REGISTERS
+# The power controller, the wake register and the core reset synchronizer take the clock ahead of the root gate.
+# The tree builder balances them against the gated tree with a chain of delay buffers, and in run e it overshot:
+# they saw the edge about 78 ps after the port registers' mean, both estimated and extracted, and they are port
+# registers. The chain is shortened (or lengthened) by whole buffers until their mean arrival is nearest the mean of
+# the port registers. A bypassed buffer drives nothing and is removed with its net.
+proc ungated_registers {clock_net} {
+  set found {}
+  set nets [list $clock_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      } elseif {[is_register_sink $iterm]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# The chain above a register's leaf: buffers in series whose output nets have a single load each.
+proc delay_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  # climb to the first net with one load, driven by a buffer
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    set buffer [$driver getInst]
+    if {$loads == 1} {
+      lappend chain $buffer
+    } elseif {[llength $chain]} {
+      break
+    }
+    set net [[input_of $buffer] getNet]
+  }
+  return $chain
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set ungated [ungated_registers $clock_net]
+if {[llength $ungated]} {
+  set port_pins [port_register_pins]
+  set target [mean_latency $port_pins]
+  set ungated_pins {}
+  foreach iterm $ungated {
+    lappend ungated_pins [sta_pin $iterm]
+  }
+  set before [mean_latency $ungated_pins]
+  # chain of the first ungated register, from its leaf upward; the buffer below the chain keeps its place
+  set chain [delay_chain [lindex $ungated 0]]
+  set length [llength $chain]
+  if {$length < 2} {
+    error "ungated registers: no delay chain above [pin_name [lindex $ungated 0]]"
+  }
+  set lowest [lindex $chain 0]
+  set highest [lindex $chain end]
+  set top_in [latency [input_of $highest]]
+  set bottom_out 0.0
+  foreach out [$lowest getITerms] {
+    if {[$out isOutputSignal]} {
+      set bottom_out [latency $out]
+    }
+  }
+  set step [expr {($bottom_out - $top_in) / $length}]
+  set remove [expr {int(round(($before - $target) / $step))}]
+  if {$remove > $length - 1} {
+    set remove [expr {$length - 1}]
+  }
+  puts [format "ungated registers: %d, mean %.1f ps, port registers %.1f ps, chain of %d buffers at %.1f ps" \
+    [llength $ungated] $before $target $length $step]
+  if {$remove > 0} {
+    # the load below the chain moves up to the input net of the remove-th buffer from the bottom
+    set below {}
+    foreach out [$lowest getITerms] {
+      if {[$out isOutputSignal]} {
+        foreach load [[$out getNet] getITerms] {
+          if {$load ne $out} {
+            set below $load
+          }
+        }
+      }
+    }
+    set new_net [[input_of [lindex $chain [expr {$remove - 1}]]] getNet]
+    $below disconnect
+    $below connect $new_net
+    foreach buffer [lrange $chain 0 [expr {$remove - 1}]] {
+      set out_net ""
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set out_net [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $buffer
+      if {$out_net ne "" && $out_net ne "NULL" && [llength [$out_net getITerms]] == 0} {
+        odb::dbNet_destroy $out_net
+      }
+    }
+  } elseif {$remove < 0} {
+    for {set i 0} {$i < -$remove} {incr i} {
+      insert_buffer -net [[[input_of $lowest] getNet] getName] -buffer_cell [[$lowest getMaster] getName] \
+        -buffer_name ungated_delay_$i
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "ungated registers: %d buffers %s, mean %.1f ps, port registers %.1f ps" [expr {abs($remove)}] \
+    [expr {$remove >= 0 ? "removed" : "added"}] [mean_latency $ungated_pins] [mean_latency [port_register_pins]]]
+}
+
 # FABRIC TREE BALANCE
 # The core tree passes the root gate, a unit gate and a leaf gate, so its registers see the edge later than the
 # fabric registers do. A chain of buffers at the fabric clock pin delays the whole fabric tree by the difference at
@@ -141,6 +401,41 @@ puts [format "fabric balance: %d buffers, core %.1f ps, fabric %.1f ps" $inserte
 # need 50 ps of hold at every corner, which the registers' clock-to-output and wire (about 20 ps at the fast corner)
 # do not give, and 80 ps at the slow corner is about 45 ps at the fast one. The read path gains the same time.
 set early_offset 80.0
+
+# Each SRAM's gate goes beside the macro's clock pin, in the pin channel. Left to the placer, the gate of bank 6
+# stood in the neighbouring channel, and its routed wire around the bank gave the macro's clock pin a 105 ps edge
+# at TT (limit 60 ps). The gate's own clock wire from a tree buffer is driven harder and crosses open rows.
+set macro_halo 1.0
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sram_clock [clock_pin $inst]
+  set gate [[driver_of [$sram_clock getNet]] getInst]
+  set macro_box [$inst getBBox]
+  lassign [$sram_clock getAvgXY] ok pin_x pin_y
+  if {!$ok} {
+    set pin_box [$sram_clock getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  }
+  set gate_width [[$gate getMaster] getWidth]
+  set gap [expr {round(($macro_halo + 0.3) * $dbu)}]
+  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMax] + $gap}]
+  } else {
+    set x [expr {[$macro_box xMin] - $gap - $gate_width}]
+  }
+  set y [expr {min($pin_y, [[$block getCoreArea] yMax] - 2 * $row_height)}]
+  $gate setLocation [expr {int($x)}] [expr {int($y)}]
+  $gate setPlacementStatus PLACED
+  puts [format "%s: gate placed at %.2f %.2f, clock pin at %.2f %.2f" [$inst getName] [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}] [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
@@ -166,6 +461,60 @@ foreach inst [$block getInsts] {
   puts [format "%s: gate clock moved up %d levels, SRAM clock %.1f ps before the registers" [$inst getName] \
     $levels [expr {$register_latency - [latency $sram_clock]}]]
 }
+
+# PORT BUFFERS
+# The flow buffers the ports before scan is stitched, so a scan input can reach a flop's SI pin and a scan output
+# can come straight from a flop. Every signal port whose net meets anything but buffers gets its own buffer beside
+# the pin, as the other ports have: an input's buffer drives all of the net's loads, and an output's buffer drives
+# only the port.
+set port_cell BUFx4_ASAP7_75t_R
+set port_master [[ord::get_db] findMaster $port_cell]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk fabric_clk}} {
+    continue
+  }
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {!$unbuffered} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_master port_buffer_$name]
+  set inner [odb::dbNet_create $block port_net_$name]
+  if {[$bterm getIoType] eq "INPUT"} {
+    # the port keeps its net, which now meets only the buffer; the loads move to the buffer's output
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+  puts "port buffer at [$bterm getName]"
+}
+puts "port buffers added: $port_buffers"
+global_connect
+detailed_placement
 
 # REPAIR
 set ::clock_tree_built 1

@@ -1,0 +1,12 @@
+# GLOBAL ROUTE CAPACITY
+# Run e left 3,571 violations after two detailed-routing passes (31,892 after the first), 1,275 of the 1,490
+# end-of-line keep-outs and most shorts on M2, where every cell pin is reached. Global routing used 18.9% of the
+# resources, so M2 and M3 give the global router less of their capacity than the platform's 0.25, and the
+# segments that M2 then cannot take go to the upper layers, away from the pins. Set here, before global routing,
+# so that placement keeps the platform's values.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+
+# The constraints are read again, as committed, so that the repair after global routing times what sign-off times.
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
