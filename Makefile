@@ -34,7 +34,7 @@ synth floorplan:
 place:
 	$(MAKE) -C flow place NUM_CORES=$(JOBS)
 
-cts grt route final:
+cts grt route eco final:
 	$(MAKE) -C flow $@ NUM_CORES=$(JOBS)
 
 early: $(PLACED_DB)

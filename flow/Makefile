@@ -12,7 +12,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(WOR
 RESULTS = $(WORK_HOME)/results/asap7/yawl_srsce/base
 REPORTS = $(WORK_HOME)/reports/asap7/yawl_srsce/base
 
-.PHONY: synth floorplan place check-place report-place cts grt route final check-final bumps clean
+.PHONY: synth floorplan place check-place report-place cts grt route eco final check-final bumps clean
 
 synth:
 	$(ORFS) synth
@@ -42,10 +42,22 @@ cts:
 grt:
 	$(ORFS) grt
 
+# The routed database is kept as detailed routing and fill left it (5_route_routed.odb). The ECO reads that copy and
+# writes 5_route.odb, which the final stage reads; it runs again only when the routed copy is newer than its mark.
 route:
 	$(ORFS) route
+	test $(RESULTS)/5_route_routed.odb -nt $(RESULTS)/5_3_fillcell.odb || \
+	  cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route_routed.odb
 
-final:
+eco: route
+	test $(RESULTS)/5_4_eco.done -nt $(RESULTS)/5_route_routed.odb || { \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  touch $(RESULTS)/5_4_eco.done; }
+
+# ECO = 1 puts the ECO between routing and the final stage.
+ECO ?= 0
+
+final: $(if $(filter 1,$(ECO)),eco,route)
 	$(ORFS) finish
 
 # Clock and utilization targets of the routed database, one corner a session. The limits can be overridden
