@@ -288,8 +288,9 @@ Steps of our own surround the tree:
 
 The constraints are then read again, so that the port budgets count from the new mean arrivals, and timing is repaired
 with both corners loaded. Run f's tree (estimated, slow corner): port registers at 548.6 ps mean, 531.0 to 578.3 ps
-(29.8 ps from the mean), the fabric port registers within 11.7 ps of theirs, and the wake path into the root gate
-closed after repair at global route.
+(29.8 ps from the mean), the fabric port registers within 11.7 ps of theirs. Routed and extracted with the metal
+fill, the port registers lie 529.3 to 585.5 ps (42.2 ps from their mean of 543.2 ps), and setup closes at +11.55 ps
+at SS (runs/route_f.rst).
 
 Reset
 -----

@@ -97,6 +97,37 @@ clocks before the clock tree. A record of each run that decided something is bes
      - not finished
      - 128,977 without taps and fill
      - route_e.rst, signoff_e.rst
+   * - f, clock tree
+     - 89283ce, run e's placement; M7 clock-wire estimate, no dummy loads, leaf nets split, ungated chain trimmed,
+       SRAM gates at the macro pin, scan port buffers
+     - clock tree with repair
+     - +11.9 ps
+     - 0
+     - -29.4 ps (SI pins that the repair left)
+     - not routed
+     - not run
+     - 12,083 hold buffers added
+     - route_f.rst
+   * - f, global route
+     - as above, lockup-latch hold check dropped, M2/M3 derated
+     - global route with repair
+     - +0.46 ps
+     - 0
+     - +19.23 ps
+     - 0 (20.9% used)
+     - not run
+     - 1,047 more hold buffers
+     - route_f.rst
+   * - f, routed
+     - as above, all detailed-routing iterations
+     - GDS
+     - +11.55 ps at SS (probe, final extraction)
+     - 0
+     - -17.1 ps at SS, -13.3 ps at FF (three SI pins)
+     - 0 router violations
+     - see signoff_f.rst
+     - see route_f.rst
+     - route_f.rst, signoff_f.rst
 
 Runs b, c and d ran side by side at four threads each. The mutants are recorded in mutants.rst.
 

@@ -8,10 +8,12 @@ on ASAP7 at 1.0625 GHz (941 ps) with eight 256x128 estimate banks and two 64x28 
 
 ![routed layout](runs/route.png)
 
-**The block is not signed off.** Run e takes it from synthesis to a routed GDS (`make final`), with detailed routing
-stopped after two iterations, so 3,571 routing violations remain. The clock tree is unbalanced after routing (skew up
-to 379 ps). The sign-off run on the GDS did not finish in the session; the checks that finished are in
-runs/signoff_e.rst, and every miss is in signoff/pending.
+**The block is not signed off.** Run f takes it from synthesis to a routed GDS with a clean detailed route (0 router
+violations) and a clock tree balanced against the routed wires: port registers within 42.2 ps of their mean at SS
+(the probe's 556 registers; run e, same extraction: 79.1 ps). Two scan inputs miss hold into the first flop of
+their chain by up to 17 ps, seven registers see a 77 ps clock edge at TT (limit 60 ps), and three weight output registers lie 58.7 ps from the port registers' mean at
+SS (limit 47 ps). Every other sign-off check passes on run f, DRC and LVS included (runs/signoff_f.rst); every miss
+is in signoff/pending.
 RTL is frozen at 89283ce (runs/README.rst).
 
 ## Targets and results
@@ -21,14 +23,14 @@ RTL is frozen at 89283ce (runs/README.rst).
 | 64-PRB symbol, full load, to finished weights | at most 75,000 cycles (82,000 at one lane) | 55,823 cycles | bench `test=workload`, `MAC_LANES` = 1 |
 | 256-PRB symbol | within the 500 us slot | about 151,900 cycles (143 us) | bench `test=prb256` |
 | wake, first SRS beat offered to its acceptance | at most 4 cycles | 3 cycles | bench `test=workload` |
-| setup at SS with OCV | met | +0.9 ps at global route; routed, -2.556 ns, all from `scan_en`, which the functional mode left free | run e, runs/signoff_e.rst |
-| hold at FF | met | +10.0 ps at global route; routed, -24.9 ps (51 endpoints, -28.6 ps at SS) | run e, runs/signoff_e.rst |
-| SLVT share of cells | at most 25% | 23.0% routed | run e, `scripts/cell_targets.py` |
-| flops behind clock gates | at least 92% | 99.9% routed | run e, `scripts/cell_targets.py` |
+| setup at SS with OCV | met | met in both modes at SS, TT and FF (+11.55 ps at SS, final extraction, probe) | run f, runs/signoff_f.rst |
+| hold at FF | met | -13.3 ps at FF, -17.1 ps at SS, on two scan-input paths (1 or 2 endpoints a corner); every other endpoint met | run f, runs/signoff_f.rst |
+| SLVT share of cells | at most 25% | 21.4% routed | run f, `scripts/cell_targets.py` |
+| flops behind clock gates | at least 92% | 99.9% routed | run f, `scripts/cell_targets.py` |
 | idle standard-cell power | at most 12% of full load | 3.1% (routed, extracted; SRAM power is an estimate) | run e, `tests/power/run.sh` |
 | partial-load power | at most 40% of full load | 20.2% of 29.4 mW (as above) | run e, `tests/power/run.sh` |
 | static IR drop per rail | at most 2% | 1.06% VDD, 1.68% VSS (an estimate: SRAM power from typical-only views) | run e, sign-off `ir` |
-| cells | about 50,000 placed (estimate) | 128,977 routed without taps and fill, at `MAC_LANES` = 1 | run e |
+| cells | about 50,000 placed (estimate) | 136,065 routed without taps and fill, at `MAC_LANES` = 1 | run f |
 
 ## Test command
 
@@ -46,8 +48,11 @@ branches, no exclusions).
 on the routed database (`scripts/own_checks.sh`: clock insertion and port-register spread at both corners,
 utilization, SLVT share, flops behind gates, the four-state reset run, a scan shift through every chain and power at
 TT for idle, partial and full load), then `signoff run` with every check in both modes. An own check that misses
-writes its figure into signoff/pending under a key without a colon. The flow takes about three hours at 8 to 14
-threads, most of it detailed routing, and needs about 43 GB of memory at 14 threads.
+writes its figure into signoff/pending under a key without a colon. The flow takes about four and a half hours at 10
+to 14 threads (run f: clock tree 20 minutes, global routing 67, detailed routing 128, the final stage 10), and
+detailed routing needs about 46 GB of memory at 14 threads. `make -C flow final ECO=1` puts the ECO stage
+(`flow/scripts/eco.tcl`, repair on the routed database with extracted parasitics and an incremental route) before
+the final stage; it has not yet run through its detailed route, and run f was finished without it.
 
 ## Tools
 
