@@ -100,3 +100,37 @@ Port registers at the slow corner (556 registers of the SRS, section type 6 and 
 to 585.5 ps, 42.2 ps from the mean (the tree's estimate was 29.8 ps; run e routed: 79.1 ps with the same extraction).
 The latest are the weight output entries 130 and 131 at 585 ps. Core registers 353.9 to 586.3 ps, mean 524.5 ps;
 fabric port registers within 14.3 ps of their mean.
+
+Own checks on the routed database
+---------------------------------
+
+``JOBS=3 sh scripts/own_checks.sh`` on 6_final, beside the sign-off run:
+
+.. code-block:: text
+
+   MISS   clock_targets_slow: clk insertion delay: mean 524.5 ps, 353.9 to 586.3 ps over 14264 registers, skew 232.3 ps (limit 400 ps);clk port registers: mean 543.2 ps, 529.3 to 585.5 ps over 556 registers, 42.2 ps from the mean (limit 30 ps);fabric_clk insertion delay: mean 539.2 ps, 530.4 to 553.5 ps over 383 registers, skew 
+   MISS   clock_targets_fast: clk port registers: mean 329.3 ps, 311.8 to 360.8 ps over 556 registers, 31.5 ps from the mean (limit 30 ps), run on build/flow/results/asap7/yawl_srsce/base/6_final.odb
+   pass   clock_targets negative run: limits of zero fail
+   pass   cell_targets: pass  SLVT share 21.4% (29080 of 136065 cells), at most 25%;pass  flops behind a clock gate 99.9% (14626 of 14647; sources {'gate': 14626, 'port': 21}), at least 92%
+   pass   fourstate_reset: run without reset failed as it should
+   pass   scan_shift: 12 chains, 1219 to 1220 flops, 2504 shift cycles
+
+The clock targets are the project's own, tighter than sign-off's: 30 ps of port-register spread (sign-off: 47 ps)
+and 400 ps of insertion. The tree keeps the tree builder's balancing chains below the root gate, so the core
+registers see the edge at 525 ps on average (586 ps at the latest) at the slow corner; the wake path into the root
+gate, whose time that delay shortens, meets setup, as every path does (worst +11.6 ps at SS).
+
+Power at TT from the routed database with its extraction (own check, ``tests/power/run.sh``; SRAM power rests on the
+typical-only views and is an estimate, and activity from a zero-delay run leaves glitch power out):
+
+.. code-block:: text
+
+   run         window ns    length ns   total mW   cells mW   clock mW  macros mW    leak mW  coverage
+   full       446-105463       105017     28.977     26.716      6.048      2.261      1.636    100.0%
+   partial     445-52974        52529      5.799      4.359      1.238      1.440      1.737    100.0%
+   idle      52974-76668        23694      2.069      0.780      0.297      1.289      1.765    100.0%
+   
+   partial window 55823 cycles, full-load symbol 55823 cycles
+   idle standard-cell power      2.9% of full load (limit 12%)
+   partial-load power           20.0% of full load (limit 40%)
+   partial standard-cell power  16.3% of full load

@@ -23,13 +23,13 @@ RTL is frozen at 89283ce (runs/README.rst).
 | 64-PRB symbol, full load, to finished weights | at most 75,000 cycles (82,000 at one lane) | 55,823 cycles | bench `test=workload`, `MAC_LANES` = 1 |
 | 256-PRB symbol | within the 500 us slot | about 151,900 cycles (143 us) | bench `test=prb256` |
 | wake, first SRS beat offered to its acceptance | at most 4 cycles | 3 cycles | bench `test=workload` |
-| setup at SS with OCV | met | met in both modes at SS, TT and FF (+11.55 ps at SS, final extraction, probe) | run f, runs/signoff_f.rst |
+| setup at SS with OCV | met | +11.6 ps at SS, +114.4 ps at TT, +169.6 ps at FF (functional mode; shift +893 ps) | run f, runs/signoff_f.rst |
 | hold at FF | met | -13.3 ps at FF, -17.1 ps at SS, on two scan-input paths (1 or 2 endpoints a corner); every other endpoint met | run f, runs/signoff_f.rst |
 | SLVT share of cells | at most 25% | 21.4% routed | run f, `scripts/cell_targets.py` |
 | flops behind clock gates | at least 92% | 99.9% routed | run f, `scripts/cell_targets.py` |
-| idle standard-cell power | at most 12% of full load | 3.1% (routed, extracted; SRAM power is an estimate) | run e, `tests/power/run.sh` |
-| partial-load power | at most 40% of full load | 20.2% of 29.4 mW (as above) | run e, `tests/power/run.sh` |
-| static IR drop per rail | at most 2% | 1.06% VDD, 1.68% VSS (an estimate: SRAM power from typical-only views) | run e, sign-off `ir` |
+| idle standard-cell power | at most 12% of full load | 2.9% (routed, extracted with the metal fill; SRAM power is an estimate) | run f, `tests/power/run.sh` |
+| partial-load power | at most 40% of full load | 20.0% of 29.0 mW (as above) | run f, `tests/power/run.sh` |
+| static IR drop per rail | at most 2% | 1.67% on the worst rail, 11.7 mV (an estimate: SRAM power from typical-only views) | run f, sign-off `ir` |
 | cells | about 50,000 placed (estimate) | 136,065 routed without taps and fill, at `MAC_LANES` = 1 | run f |
 
 ## Test command
