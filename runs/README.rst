@@ -121,12 +121,12 @@ clocks before the clock tree. A record of each run that decided something is bes
    * - f, routed
      - as above, all detailed-routing iterations
      - GDS
-     - +11.55 ps at SS (probe, final extraction)
+     - +11.6 ps at SS (sign-off)
      - 0
-     - -17.1 ps at SS, -13.3 ps at FF (three SI pins)
+     - -17.1 ps at SS, -13.3 ps at FF (two scan-input paths)
      - 0 router violations
-     - see signoff_f.rst
-     - see route_f.rst
+     - pass (sign-off drc and lvs)
+     - 136,083 placed, 17,049
      - route_f.rst, signoff_f.rst
 
 Runs b, c and d ran side by side at four threads each. The mutants are recorded in mutants.rst.

@@ -91,3 +91,58 @@ First run
    N/A   record       22 figures were written to runs/signoff.csv, not compared
    figures: bench_workload_start_ns=446 bench_workload_end_ns=1.0546e+05 bench_symbol_cycles=55823 bench_wake_cycles=3 bench_partial_start_ns=445 bench_partial_end_ns=47495 bench_idle_start_ns=47495 bench_idle_end_ns=71189 bench_symbol256_cycles=1.5188e
    SIGNOFF FAIL yawl_srsce (not signed off): 26 passed; failed: clocks; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Second run
+----------
+
+The same command after the port-skew row was added to signoff/pending (``--out`` to a folder of its own, run beside
+the end of the first). It wrote runs/signoff.csv.
+
+.. code-block:: text
+
+   signoff 1.6d: yawl_srsce (block, asap7); logs in /var/cache/yawl_srsce/signoff_f2
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 85 s
+   PASS  placement    4 of 4 items passed, 100 s
+   PASS  structure    7 of 7 items passed, 110 s
+   PASS  design       14 of 14 items passed, 123 s
+   PASS  bench        15 of 15 items passed, 123 s
+   PASS  coverage     3 of 3 items passed, 197 s
+   PASS  crossings    3 of 3 items passed, 268 s
+   PASS  equiv        6 of 6 items passed, 531 s
+   PASS  mutants      2 of 2 items passed, 541 s
+   PASS  grid         7 of 7 items passed, 583 s
+   PASS  lvs          7 of 7 items passed, 798 s
+   PASS  electrical   13 of 13 items passed, 822 s
+   PASS  parasitics   3 of 3 items passed, 832 s
+   OPEN  slack        30 of 36 items passed, 837 s
+           fail hold/func/SS: -0.017081 ns (at least 0), scan_in[8] to u_regs/g_ue[3].u_ue_id.q[14]$_SDFF_PP0_/SI; 2 of 30537 endpoints miss, by 0.02353 ns in all [open: two scan inputs miss hold into the first flop of their chain, in both modes, run f:
+           fail hold/func/TT: -0.010183 ns (at least 0), scan_in[10] to u_weight_engine/u_output.beat_antennas[3]$_DFFE_PP_/SI; 1 of 30537 endpoints miss, by 0.01018 ns in all [open: two scan inputs miss hold into the first flop of their chain, in both 
+           fail hold/func/FF: -0.013305 ns (at least 0), scan_in[10] to u_weight_engine/u_output.beat_antennas[3]$_DFFE_PP_/SI; 2 of 30537 endpoints miss, by 0.01436 ns in all [open: two scan inputs miss hold into the first flop of their chain, in both 
+           fail hold/shift/SS: -0.017081 ns (at least 0), scan_in[8] to u_regs/g_ue[3].u_ue_id.q[14]$_SDFF_PP0_/SI; 2 of 30540 endpoints miss, by 0.02353 ns in all [open: two scan inputs miss hold into the first flop of their chain, in both modes, run f
+           fail hold/shift/TT: -0.010183 ns (at least 0), scan_in[10] to u_weight_engine/u_output.beat_antennas[3]$_DFFE_PP_/SI; 1 of 30540 endpoints miss, by 0.01018 ns in all [open: two scan inputs miss hold into the first flop of their chain, in both
+           fail hold/shift/FF: -0.013305 ns (at least 0), scan_in[10] to u_weight_engine/u_output.beat_antennas[3]$_DFFE_PP_/SI; 2 of 30540 endpoints miss, by 0.01436 ns in all [open: two scan inputs miss hold into the first flop of their chain, in both
+   PASS  corners      11 of 11 items passed, 837 s
+   PASS  gatesim      22 of 22 items passed, 1206 s
+   PASS  macros       11 of 11 items passed, 1337 s
+   PASS  power        4 of 4 items passed, 1348 s
+   PASS  exceptions   3 of 3 items passed, 1596 s
+   PASS  constrained  19 of 19 items passed, 1597 s
+   OPEN  clocks       13 of 16 items passed, 1597 s
+           fail port_skew/func/SS/clk: 0.058698 ns (at most 0.04705), u_weight_engine/u_output.entry_1[130]$_DFFE_PP_/CLK at 0.5498, mean 0.4911; 3 of 576 port registers over [open: three weight output registers (u_weight_engine/u_output.entry_0[130], e
+           fail slew/func/TT: 77.353 ps (at most 60), u_st6/write_sample[43]$_DFF_P_/CLK; 7 of 14637 pins over [open: the seven section type 6 write registers on one split leaf of the write gate see a 77 ps clock edge at TT (limit 60 ps), run f before s
+           fail slew/shift/TT: 77.353 ps (at most 60), u_st6/write_sample[43]$_DFF_P_/CLK; 7 of 14637 pins over [open: the seven section type 6 write registers on one split leaf of the write gate see a 77 ps clock edge at TT (limit 60 ps), run f before 
+   PASS  sdc          21 of 21 items passed, 1598 s
+   PASS  ir           2 of 2 items passed, 1714 s
+   PASS  routing      6 of 6 items passed, 1779 s
+   PASS  drc          3 of 3 items passed, 1836 s
+   PASS  rtl          6 of 6 items passed, 2687 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   figures: bench_workload_start_ns=446 bench_workload_end_ns=1.0546e+05 bench_symbol_cycles=55823 bench_wake_cycles=3 bench_partial_start_ns=445 bench_partial_end_ns=47495 bench_idle_start_ns=47495 bench_idle_end_ns=71189 bench_symbol256_cycles=1.5188e
+   SIGNOFF OPEN yawl_srsce (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record

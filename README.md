@@ -12,8 +12,8 @@ on ASAP7 at 1.0625 GHz (941 ps) with eight 256x128 estimate banks and two 64x28 
 violations) and a clock tree balanced against the routed wires: port registers within 42.2 ps of their mean at SS
 (the probe's 556 registers; run e, same extraction: 79.1 ps). Two scan inputs miss hold into the first flop of
 their chain by up to 17 ps, seven registers see a 77 ps clock edge at TT (limit 60 ps), and three weight output registers lie 58.7 ps from the port registers' mean at
-SS (limit 47 ps). Every other sign-off check passes on run f, DRC and LVS included (runs/signoff_f.rst); every miss
-is in signoff/pending.
+SS (limit 47 ps). Every other sign-off check passes on run f, DRC and LVS included, and the full run ends SIGNOFF OPEN
+(runs/signoff_f.rst); every miss is in signoff/pending.
 RTL is frozen at 89283ce (runs/README.rst).
 
 ## Targets and results
