@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/yawl_srsce.toml
 JOBS ?= 4
 PLACED_DB = build/flow/results/asap7/yawl_srsce/base/3_place.odb
 
-.PHONY: cell-targets picture all cases model-test unit test bench-signoff mutants synth floorplan place cts grt route final early floorplan-check check-faults views views-check views-update ci signoff clean
+.PHONY: cell-targets picture all cases model-test unit test bench-signoff mutants synth floorplan place cts grt route final early floorplan-check check-faults views views-check views-update ci signoff release own-checks signoff-views-run clean
 
 all: test
 
@@ -77,14 +77,28 @@ ci:
 	bash .ci/run
 
 # FULL SIGN-OFF
-# From a clean checkout: the flow to the GDS, the project's own checks on the routed database (a miss becomes a row
-# in signoff/pending), the hand-off views, which sign-off compares with the committed ones, then every sign-off check
-# in both modes. RECORD=--record renews runs/signoff.csv.
+# From a clean checkout: the flow to the GDS, then two lanes side by side: the project's own checks on the routed
+# database (a miss becomes a row in signoff/pending and fails the target), and the hand-off views with their check,
+# which sign-off compares with the committed ones, followed by every sign-off check in both modes.
+# RECORD=--record renews runs/signoff.csv. make release does the same with sign-off's release bars, where nothing may
+# be open. SIGNOFF_JOBS sets the sign-off run's cores (default JOBS).
+SIGNOFF_JOBS ?= $(JOBS)
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) final JOBS=$(JOBS)
+	$(MAKE) -j 2 own-checks signoff-views-run JOBS=$(JOBS)
+
+release:
+	$(MAKE) signoff JOBS=$(JOBS) SIGNOFF_ARGS=--release
+
+own-checks:
 	JOBS=$(JOBS) sh scripts/own_checks.sh
+
+signoff-views-run:
 	$(MAKE) views JOBS=$(JOBS)
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(RECORD)
+	$(MAKE) views-check JOBS=$(JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf build/flow build/signoff

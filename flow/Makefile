@@ -21,10 +21,11 @@ synth:
 floorplan:
 	$(ORFS) floorplan
 
-# Through detailed placement, then the placed database is held to its constraints and grid.
+# Through detailed placement, then the placed database is held to its constraints and grid. The check and the
+# report run again only when the placed database is newer than the check's report.
 place:
 	$(ORFS) place
-	$(MAKE) -j 2 check-place report-place
+	test $(REPORTS)/3_check.rpt -nt $(RESULTS)/3_place.odb || $(MAKE) -j 2 check-place report-place
 
 check-place:
 	rm -f $(REPORTS)/3_check.rpt
@@ -36,19 +37,24 @@ report-place:
 	  MULTIPLIER_REGISTERS='*u_lane*u_multiplier*p_*'
 
 # Clock tree, routing and the final database with its GDS. Each stage starts from the saved database of the one
-# before it.
+# before it, and each target first brings the stage before it up to date through this file, so that a build from
+# an empty folder takes the same steps (placement check, hold mending, tree report) as a stage-by-stage one.
 # The hold endpoints that the tree stage's repair leaves are mended once, on the saved tree (scripts/hold_mend.tcl).
-cts:
-	$(ORFS) cts
+# Runs repeat exactly only at a fixed thread count: the tree and the mending are pinned at the counts of run g.
+CTS_CORES ?= 6
+MEND_CORES ?= 4
+
+cts: place
+	$(ORFS) NUM_CORES=$(CTS_CORES) cts
 	test $(RESULTS)/4_2_hold_mend.done -nt $(RESULTS)/4_1_cts.odb || { \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_mend.tcl RUN_LOG_NAME_STEM=4_2_hold_mend && \
+	  $(ORFS) NUM_CORES=$(MEND_CORES) run RUN_SCRIPT=$(CURDIR)/scripts/hold_mend.tcl RUN_LOG_NAME_STEM=4_2_hold_mend && \
 	  touch $(RESULTS)/4_2_hold_mend.done; }
-	$(MAKE) report-cts
+	test $(REPORTS)/4_clock_tt.rpt -nt $(RESULTS)/4_2_hold_mend.done || $(MAKE) report-cts
 
 report-cts:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/cts_clock_report.tcl RUN_LOG_NAME_STEM=4_clock_tt
 
-grt:
+grt: cts
 	$(ORFS) grt
 
 # The routed database is kept as detailed routing and fill left it (5_route_routed.odb). The ECO reads that copy and
@@ -56,7 +62,7 @@ grt:
 # Detailed routing peaked at 46 GB of the machine's 48 at 14 threads in run f; its thread count is pinned apart.
 ROUTE_CORES ?= 12
 
-route:
+route: grt
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(ROUTE_CORES) \
 	  DONT_USE_CELLS='$(DONT_USE_CELLS)' $(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)') route
 	test $(RESULTS)/5_route_routed.odb -nt $(RESULTS)/5_3_fillcell.odb || \
