@@ -2,7 +2,7 @@
 # Control unit bench: the top with stand-ins for the processing units.
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD_DIR:-/var/cache/yawl_srsce/control/unit}
+build=${BUILD_DIR:-$root/build/unit/control}
 rtl=${RTL_DIR:-$root/rtl}
 cell_model=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$build" || exit 1

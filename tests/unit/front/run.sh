@@ -2,7 +2,7 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=${BUILD:-/var/cache/yawl_srsce/front/unit}
+BUILD=${BUILD:-$ROOT/build/unit/front}
 CELLS=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 CASES="prb12_single prb64_four prb52_three prb64_one prb256_nine prb24_gaps prb48_fullscale lengths prb64_full"
 

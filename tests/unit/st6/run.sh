@@ -3,7 +3,7 @@ set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${1:-${BUILD_DIR:-/var/cache/yawl_srsce/unit_st6}}
+build=${1:-${BUILD_DIR:-$root/build/unit/st6}}
 cell_model=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 if [ ! -f "$cell_model" ]; then

@@ -4,7 +4,7 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=${BUILD:-/var/cache/yawl_srsce/weights/unit}
+BUILD=${BUILD:-$ROOT/build/unit/weights}
 CELLS=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 LANES=${LANES:-"1 2 3"}
 
