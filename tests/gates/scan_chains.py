@@ -382,6 +382,8 @@ def check_chains(graph, chains, problems):
         chain["flops"] = len(flops)
         chain["latches"] = len(latches)
         chain["domains"] = sorted({element["domain"] for element in flops})
+        chain["domain_flops"] = {domain: sum(1 for element in flops if element["domain"] == domain)
+                                 for domain in chain["domains"]}
         for element in flops:
             if element["name"] in on_chains:
                 problems.append("%s is on chains %d and %d" % (element["name"], on_chains[element["name"]],
@@ -459,7 +461,8 @@ def main():
     for chain in chains:
         print("chain %2d  flops %5d  lockup latches %d  inversions %5d (%s)  clocks %s" % (
             chain["index"], chain["flops"], chain["latches"], chain["inversions"],
-            "inverting" if chain["inverting"] else "upright", " ".join(chain["domains"])))
+            "inverting" if chain["inverting"] else "upright",
+            " ".join("%s %d" % (domain, chain["domain_flops"][domain]) for domain in chain["domains"])))
     print("scan flops %d, on chains %d" % (scan_flop_count, sum(chain["flops"] for chain in chains)))
 
     if arguments.json:
