@@ -22,10 +22,11 @@ floorplan:
 	$(ORFS) floorplan
 
 # Through detailed placement, then the placed database is held to its constraints and grid. The check and the
-# report run again only when the placed database is newer than the check's report.
+# report are skipped only when the check's report is newer than the placed database and says PASS.
 place:
 	$(ORFS) place
-	test $(REPORTS)/3_check.rpt -nt $(RESULTS)/3_place.odb || $(MAKE) -j 2 check-place report-place
+	{ test $(REPORTS)/3_check.rpt -nt $(RESULTS)/3_place.odb && grep -q '^PLACE CHECK PASS' $(REPORTS)/3_check.rpt; } || \
+	  $(MAKE) -j 2 check-place report-place
 
 check-place:
 	rm -f $(REPORTS)/3_check.rpt
