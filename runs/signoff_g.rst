@@ -11,7 +11,11 @@ fixes of run g aim at them. The run took 41 minutes and ended:
 
    SIGNOFF PASS yawl_srsce: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-Worst slack of each mode and corner (``report.json``):
+Worst slack of each mode and corner over register and input paths (``slack`` items ``setup/MODE/CORNER`` and
+``hold/MODE/CORNER``). Output paths are worse for functional setup at TT and FF: ``output_setup/func/TT`` +123.8 ps and
+``output_setup/func/FF`` +180.8 ps, both ``u_weight_engine/u_output.read_entry`` to ``wgt_data``, which are the figures
+``setup_slack_func_TT_ns`` and ``setup_slack_func_FF_ns`` of ``report.json``. An earlier version of this record gave
+the register paths' figures as the worst:
 
 .. list-table::
    :header-rows: 1
