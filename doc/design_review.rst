@@ -25,15 +25,16 @@ First review
      - Every gate enable is ORed with its domain's synchronized reset, every ready and valid output is ANDed with the
        inverted synchronized reset, and a reset lasts at least four cycles.
      - bench runs ``test=core_reset`` and ``test=fabric_reset``; four-state Icarus run from power-up
-       (``tests/fourstate``); sign-off ``gatesim`` on run f, in which every bench run, both resets among them, passes
-       on the synthesized and the final netlist from all ones and from three random starts
+       (``tests/fourstate``); sign-off ``gatesim`` on run h (release 1.0), in which every bench run, both resets among
+       them, passes on the synthesized and the final netlist from all ones and from three random starts
    * - R2
      - The root gate closed only after a job's last weight, so an armed block waited most of the 5 ms period with the
        whole tree running.
      - high
      - The root gate closes whenever the sequencer is idle, or armed and waiting, with nothing pending.
-     - bench run ``test=partial`` holds the block armed and waiting; idle power at TT from it on run f's routed
-       database with extracted parasitics: standard cells 2.9% of full load (limit 12%), the clock 0.297 mW of the 2.069 mW idle total
+     - bench run ``test=partial`` holds the block armed and waiting; idle power at TT from it on run h's routed
+       database with extracted parasitics: standard cells 2.9% of full load (limit 12%), the clock 0.295 mW of the
+       2.066 mW idle total
    * - R3
      - A core reset cut a symbol, the tail shifted the antennas of every later job, and section type 6 sections of the
        cut job were taken by the next one.
@@ -80,9 +81,10 @@ First review
      - high
      - Each macro has its own clock gate, enabled only in the cycles that access it. Feed points are spread across
        each bump's pad.
-     - per-instance macro power at TT on run f, from the typical-only SRAM views (an estimate): 0.145 mW per bank
-       at full load, and 0.549 mW per delay-domain buffer, above the 0.4 mW that the IR budget takes for it;
-       sign-off ``ir`` on run f at 1.5 and 0.4 mW per macro: 1.67% on VSS and 1.06% on VDD (limit 2%)
+     - per-instance macro power at TT on run h, from the typical-only SRAM views (an estimate): 0.145 mW per bank
+       at full load, and 0.549 mW per delay-domain buffer, above the 0.4 mW budget; sign-off ``ir`` on run h adds
+       the 1.5 and 0.4 mW budgets to each macro's Liberty power, so it draws 0.949 mW for a buffer: 1.67% on VSS and
+       1.06% on VDD (limit 2%)
    * - R11
      - Hold buffers on 1,176 macro inputs and on scan paths took the block well past 50,000 cells.
      - medium
@@ -92,15 +94,14 @@ First review
      - M6 and M8 both run horizontally, so an M5/M6 grid under an M8/M9 mesh had no crossing from M6 to M8.
      - medium
      - Sparse vertical M7 straps join M6 to M8.
-     - sign-off ``grid`` (7 of 7 items) and ``ir`` (1.67% worst rail, limit 2%) pass on run f
+     - sign-off ``grid`` (7 of 7 items) and ``ir`` (1.67% worst rail, limit 2%) pass on run h
    * - R13
      - Matched insertion delays were claimed to remove hold fixes on fabric-to-core paths, but both trees carry the
        full derate.
      - low
      - The claim is dropped, and hold repair covers the crossing paths at the fast corner.
-     - sign-off timing of run f at FF: hold is met on every crossing path. The only misses are the SI pins of two
-       core flops (-13.3 ps from ``scan_in[10]``, -1.1 ps at ``u_sequencer/u_shadow.q[227]``), open in the pending
-       list
+     - sign-off timing of run h at FF: hold is met on every path, crossings among them (worst +9.0 ps, a bank's
+       write data). Run f had missed on the SI pins of two core flops, mended in the flow since run g
    * - R14
      - The bank read budget was added up wrongly and left out clock derate and setup.
      - low
@@ -150,7 +151,7 @@ Second review
      - An asynchronous reset assertion reached running neighbours and the fabric's SLVERR decision untimed.
      - medium
      - Reset assertion is synchronized as well as release, with no asynchronous clear, so every reset path is timed.
-     - sign-off on run f: ``crossings`` finds only the two reset synchronizers, and ``constrained`` no unconstrained
+     - sign-off on run h: ``crossings`` finds only the two reset synchronizers, and ``constrained`` no unconstrained
        endpoint in either mode; bench run ``test=core_reset``
    * - S6
      - With fewer than four UEs the absent UEs took most of the solver's common exponent.

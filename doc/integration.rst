@@ -9,9 +9,9 @@ eight 256x128 estimate banks and two 64x28 delay-domain buffers. Its core runs o
 interface on ``fabric_clk`` at 531.25 MHz, and it stops its own core clock tree between SRS symbols. What the block
 does at its ports and registers is in the interface specification (*Yawl-SRSCE interface*).
 
-Every measured figure in these notes comes from run f, the routed database that is recorded in *Sign-off on run f*, unless a
-row says otherwise. Sign-off of run f ends SIGNOFF OPEN, with the items of the last section still open. Each figure
-stands in one table, so that a later run replaces it there.
+Every measured figure in these notes comes from run h, the release run of release 1.0 (*Release 1.0: run h*), unless a
+row says otherwise. Each figure stands in one table, so
+that a later run replaces it there.
 
 Outline and views
 -----------------
@@ -95,7 +95,7 @@ and south pins on M5. Each pin is 0.084 x 0.024 um, at least 0.192 um from the n
      - pins
      - edge, layer
      - region
-     - run f, pin centres
+     - run h, pin centres
    * - ``srs_*``
      - 36
      - west, M4
@@ -206,18 +206,18 @@ the clock, taken midway between early and late arrival, as sign-off measures it.
 .. list-table::
    :header-rows: 1
 
-   * - mean register clock arrival after the pin (run f sign-off)
+   * - mean register clock arrival after the pin (run h sign-off)
      - SS
      - TT
      - FF
    * - ``clk``
-     - 491.1 ps
-     - 368.6 ps
-     - 299.3 ps
+     - 492.0 ps
+     - 369.0 ps
+     - 299.7 ps
    * - ``fabric_clk``
-     - 508.3 ps
-     - 359.9 ps
-     - 275.6 ps
+     - 524.9 ps
+     - 387.7 ps
+     - 307.1 ps
 
 Port timing
 -----------
@@ -346,14 +346,15 @@ orientation of an instance needs the check to be run again with its own feed poi
 
 The limit is 2% per rail, and in the SoC the drops of the two levels add, so the SoC's own grid, from its bumps to the
 block's M9 straps, may use only what the block leaves. The check draws sign-off's full-load power at TT (0.7 V),
-which is 41.8 mW in run f: 29.0 mW of cells and SRAMs from activity and Liberty, and 12.8 mW more for the SRAMs at
-1.5 mW per 256x128 and 0.4 mW per 64x28 macro. The SRAM part rests on the typical-only views, so the drop is an
-estimate.
+which is 41.6 mW in run h: 28.8 mW of cells and SRAMs from activity and Liberty, and 12.8 mW more for the SRAMs at
+1.5 mW per 256x128 and 0.4 mW per 64x28 macro, the specification's SRAM budgets, added to each instance on top of its
+Liberty power. A delay-domain buffer thus draws 0.949 mW in the check, its 0.549 mW from Liberty at full load (table
+below) and the 0.4 mW budget. The SRAM part rests on the typical-only views, so the drop is an estimate.
 
 .. list-table::
    :header-rows: 1
 
-   * - rail (run f sign-off, TT)
+   * - rail (run h sign-off, TT)
      - static drop
      - worst at
      - left for the SoC's grid
@@ -387,7 +388,7 @@ instance.
 .. list-table::
    :header-rows: 1
 
-   * - run f, TT, mW
+   * - run h, TT, mW
      - window
      - total
      - standard cells
@@ -397,17 +398,17 @@ instance.
      - against full load
    * - full load
      - 105,017 ns
-     - 28.98
-     - 26.72
-     - 6.05
+     - 28.80
+     - 26.54
+     - 6.02
      - 2.26
      - 1.64
      -
    * - partial load
      - 52,529 ns
-     - 5.80
-     - 4.36
-     - 1.24
+     - 5.78
+     - 4.34
+     - 1.23
      - 1.44
      - 1.74
      - 20.0% of the total (limit 40%)
@@ -417,7 +418,7 @@ instance.
      - 0.78
      - 0.30
      - 1.29
-     - 1.77
+     - 1.76
      - 2.9% of the standard-cell power (limit 12%)
 
 Standard cells include the clock, and leakage covers cells and SRAMs. The power of each SRAM instance, from the
@@ -426,7 +427,7 @@ same runs, is an estimate as above:
 .. list-table::
    :header-rows: 1
 
-   * - instance, each (run f, TT, mW)
+   * - instance, each (run h, TT, mW)
      - macro
      - full load
      - partial load
@@ -454,7 +455,8 @@ In functional operation ``scan_en`` must be held at 0 by the SoC's test controll
 constraints hold it there. Only the functional and shift modes are constrained. Switching ``scan_en`` between shift and
 capture is not timed at speed and needs dead cycles on the tester.
 
-Chains are stitched by location after global placement. A chain that holds flops of both clocks shifts its
+Chains are stitched after global placement, through the registers of one clock gate at a time and by location
+within them. A chain that holds flops of both clocks shifts its
 ``fabric_clk`` flops first and passes into the ``clk`` flops through a ``DLLx1_ASAP7_75t_R`` lockup latch
 (``scan_lockup_<chain>``). The latch opens while ``fabric_clk`` is low, holds the last fabric bit for half a shift
 cycle and adds no cycle to the chain.
@@ -462,13 +464,13 @@ cycle and adds no cycle to the chain.
 The ASAP7 scan flop (``SDFHx*``) has only an inverting output, so every flop inverts the chain. A bit shifted into a
 chain leaves it after exactly as many shift cycles as the chain has flops, and comes out inverted when that number is
 odd. Our shift check (``tests/gates/run.sh``) traces the chains in the routed netlist, shifts a pattern through all
-twelve for twice the longest chain plus 64 cycles with each chain's expected polarity, and passes on run f. A copy
+twelve for twice the longest chain plus 64 cycles with each chain's expected polarity, and passes on run h. A copy
 with one broken link fails it.
 
 .. list-table::
    :header-rows: 1
 
-   * - chain (run f)
+   * - chain (run h)
      - flops
      - ``fabric_clk`` flops, shifted first
      - lockup latch
@@ -485,20 +487,15 @@ with one broken link fails it.
      - inverted
    * - 6
      - 1,219
-     - 161
+     - 113
      - ``scan_lockup_6``
      - inverted
    * - 7
      - 1,219
-     - 189
+     - 265
      - ``scan_lockup_7``
      - inverted
-   * - 8
-     - 1,219
-     - 28
-     - ``scan_lockup_8``
-     - inverted
-   * - 9 to 11
+   * - 8 to 11
      - 1,219 each
      - 0
      - none
@@ -509,30 +506,44 @@ Chains, their lengths and the lockup latches follow placement, so a later run ca
 Sign-off status
 ---------------
 
-Run g, built from an empty build folder by the committed flow, ends SIGNOFF PASS (*Sign-off on run g*). Nothing is
-pending: setup and hold are met at every corner in both modes, the port registers lie within 32.4 ps of the mean
-arrival at SS (limit 47.05 ps), and the worst clock edge at TT is 24.3 ps. The pin, power and scan figures above are
-run f's; those of run g are in its run records.
+Release 1.0 (run h, built by ``make release`` from a clean checkout) ends SIGNOFF PASS with sign-off's release bars
+(*Release 1.0: run h*). Setup and hold are met at every corner in both modes, the port registers lie within 31.6 ps
+of the mean arrival at SS (limit 47.05 ps), 25.2 ps at TT and 21.7 ps at FF, and the worst clock edge at TT is
+23.8 ps (limit 60 ps). DRC and LVS pass, and the own checks pass beside sign-off.
 
 .. list-table::
    :header-rows: 1
 
-   * - worst slack (run g sign-off)
+   * - worst slack (run h sign-off), register and port paths
      - SS
      - TT
      - FF
    * - setup, functional mode
-     - +7.9 ps
-     - +172.7 ps
-     - +243.2 ps
+     - +12.4 ps
+     - +125.8 ps
+     - +181.9 ps
    * - setup, shift mode
      - +892.7 ps
      - +909.1 ps
      - +917.5 ps
    * - hold, both modes
-     - +42.5 ps
-     - +24.7 ps
+     - +43.1 ps
+     - +24.8 ps
      - +9.0 ps
 
-Run g's chains differ from the table above: 12 chains of 1,219 or 1,220 flops with lockup latches in chains 6 and 7
-only, since each chain now passes through one clock gate's registers at a time.
+The functional setup slack at TT and FF is that of an output path (``wgt_data`` from ``u_output.read_entry``), and the
+register and input paths have +172.3 ps at TT and +245.2 ps at FF.
+
+Open items: the pending list is empty. What no run has covered, and what the views leave out, is listed below.
+
+- No SoC top has read the views, and the abstract was not compared with the GDS.
+- The timing models give one arc an output, from its latest path, with no OCV derate, so a top that reads them sees
+  the latest clock-to-output for hold too (258 ps later than the earliest flat arrival for ``wgt_data[0]`` at SS).
+  Hold across the boundary must be timed flat, from the netlist, the SPEF and the constraints.
+- The shift-mode constraints written by ``make views`` take their reference pins from the ungated registers only,
+  since the kit's clock gate passes no edge in the timer with ``scan_en`` at 1; sign-off's shift mode takes others.
+  Shift-mode port timing read with these files can therefore differ from sign-off's by the difference between the
+  two references' arrivals, which was not measured.
+- The obstructions of the abstract end at y = 191.831 um, 0.409 um short of the north edge, where the block has no
+  shapes.
+- Every SRAM figure (delays, power, the drop) rests on the typical-only macro views and is an estimate.

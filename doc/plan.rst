@@ -263,6 +263,8 @@ ps. The dummy loads of run e (130 on one gate's tree) were sized up by timing re
 
 Steps of our own surround the tree (``flow/scripts/pre_cts.tcl`` before it, ``flow/scripts/post_cts.tcl`` after it).
 Figures in the list are those of run g's tree, at the slow corner on estimated wires, unless another run is named.
+Run h, the release run of release 1.0, rebuilt the same commit's flow from an empty folder, and its placement reports
+and TT clock report after the tree equal run g's line for line, so the figures hold for run h too.
 
 - Before the tree, every clock gate is upsized (the root to ``ICGx5``, the other 100 to ``ICGx4``, LVT). With the x1
   gate of the wrapper the root gate drove its first buffers with a 177 ps edge, and an SRAM's own gate took 208 ps
@@ -518,8 +520,8 @@ adds a 2.16 um margin on every side (265.572 x 192.24 um).
 - Signals use M1 to M7, and M8 and M9 carry power only.
 
 Macros and pins are placed by ``flow/scripts/macro_place.tcl`` and ``flow/scripts/pin_place.tcl``, which find them
-by query. Neither script nor the outline has changed since the core was fixed, so runs e, f and g share the macro
-positions and pin regions below. The figures are those of run g, which built its floorplan from an empty build
+by query. Neither script nor the outline has changed since the core was fixed, so runs e to h share the macro
+positions and pin regions below, and run h's pins stand where run g's do. The figures are those of run g, which built its floorplan from an empty build
 folder. Its placement check (``make -C flow check-place``) passed. The constraints read without a warning, every
 macro is fixed, inside the core and clear of the others, the placement is legal, every supply pin is on a net and
 both supply grids are connected.

@@ -159,6 +159,16 @@ clocks before the clock tree. A record of each run that decided something is bes
      - pass (sign-off drc and lvs)
      - 132,497 placed, 16,787
      - route_g.rst, signoff_g.rst
+   * - h, release 1.0
+     - 89283ce, flow of commit f086ef5, ``make release`` from a clean checkout into an empty build folder
+     - GDS, SIGNOFF PASS with the release bars (after the views of run h were committed)
+     - +12.4 ps at SS (sign-off)
+     - 0
+     - +9.0 ps at FF, +43.1 ps at SS (sign-off)
+     - 0 router violations
+     - pass (sign-off drc and lvs)
+     - 132,497 placed, 16,787
+     - release_1.0.rst
 
 Runs b, c and d ran side by side at four threads each. The mutants are recorded in mutants.rst.
 

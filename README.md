@@ -7,38 +7,43 @@ Section type 6 channel information from the fronthaul can replace a UE's local e
 on ASAP7 at 1.0625 GHz (941 ps) with eight 256x128 estimate banks and two 64x28 delay-domain buffers, on a die of
 265.572 x 192.24 um fixed at RTL freeze.
 
-![routed layout of run g](runs/route.png)
+![routed layout of release 1.0 (run h)](runs/route.png)
 
-**The block is signed off: run g ends SIGNOFF PASS** (runs/signoff_g.rst), every sign-off check in both modes at SS,
-TT and FF passing, DRC and LVS among them, with the project's own clock, cell and scan checks passing beside it
-(runs/route_g.rst). Run g was built from an empty build folder by the committed flow (the tree stage once repeated
-after a flow change, described in its record). A single `make signoff` from a clean checkout has not yet been run
-start to finish.
+**Release 1.0 of yawl_srsce is signed off: SIGNOFF PASS with the release bars** (runs/release_1.0.rst). Run h, the
+release run, was built by `make release` from a clean checkout of commit f086ef5 into an empty build folder: the flow to the GDS, the project's
+own checks, the hand-off views and their check, and `signoff run signoff/yawl_srsce.toml --release`, with no flow
+step repeated or done by hand. That sign-off failed only on `rebuilt`, since the committed timing models were run
+g's; with run h's views committed (3ff87b2), `signoff run signoff/yawl_srsce.toml --release` on the same databases
+ended SIGNOFF PASS (30 checks passed; frozen, antenna, levels and faults not applicable). Every sign-off check in
+both modes at SS, TT and FF passes, DRC and LVS among them, the own checks pass, and the pending list is empty.
 
-RTL is frozen at 89283ce (runs/README.rst). No release has been made yet: the release run (`signoff run
-signoff/yawl_srsce.toml --release`) has not been run.
+Release 1.0 is commit 3ff87b2: the design, constraints, flow and sign-off configuration of f086ef5, from which run h
+was built, with run h's committed views. Between the two, only tests, a run record, the views and the
+placement-check guard of `flow/Makefile` changed. RTL is frozen at 89283ce (runs/README.rst).
 
 ## Targets and results
 
-Run g was built from an empty build folder with the flow of commit 9ed7ff4 and signed off at commit 9ed7ff4 with the rebuilt views
-(runs/route_g.rst, runs/signoff_g.rst).
+All figures are from run h, release 1.0 (built from commit f086ef5, runs/release_1.0.rst), at `MAC_LANES` = 1.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| 64-PRB symbol, full load, to finished weights | at most 75,000 cycles (82,000 at one lane) | 55,823 cycles | bench `test=workload`, `MAC_LANES` = 1, sign-off run g |
-| 256-PRB symbol | within the 500 us slot | about 151,900 cycles (143 us) | bench `test=prb256`, sign-off run g |
-| wake, first SRS beat offered to its acceptance | at most 4 cycles | 3 cycles | bench `test=workload`, sign-off run g |
-| setup at SS with OCV | met | +7.9 ps at SS, +172.7 ps at TT, +243.2 ps at FF (functional mode; shift +892.7 ps) | run g, sign-off |
-| hold at FF | met | +9.0 ps at FF, +24.7 ps at TT, +42.5 ps at SS, both modes | run g, sign-off |
-| clock slew at TT | at most 60 ps (kit) | 24.3 ps | run g, sign-off |
-| port registers from the mean clock arrival | within 47.05 ps at every corner | 32.4 ps at SS, 26.1 ps at TT, 22.7 ps at FF (577 registers) | run g, sign-off |
-| SLVT share of cells | at most 25% | 21.9% routed | run g, `scripts/cell_targets.py` |
-| flops behind clock gates | at least 92% | 99.9% routed | run g, `scripts/cell_targets.py` |
-| idle standard-cell power | at most 12% of full load | 2.9% (0.78 of 28.80 mW; routed, extracted with the metal fill; SRAM power is an estimate) | run g, `tests/power/run.sh` |
-| partial-load power | at most 40% of full load | 20.0% of 28.80 mW (as above) | run g, `tests/power/run.sh` |
-| static IR drop per rail | at most 2% | 1.67% on the worst rail, 11.7 mV (an estimate: SRAM power from typical-only views) | run g, sign-off `ir` |
-| die area | at most 51,054 um2 | 51,054 um2 (265.572 x 192.24 um) | run g, sign-off `goals` |
-| cells | about 50,000 placed (estimate) | 132,479 routed without taps and fill, at `MAC_LANES` = 1 | run g |
+| 64-PRB symbol, full load, to finished weights | at most 75,000 cycles (82,000 at one lane) | 55,823 cycles | bench `test=workload`, sign-off |
+| 256-PRB symbol | within the 500 us slot | about 151,900 cycles (143 us) | bench `test=prb256`, sign-off |
+| wake, first SRS beat offered to its acceptance | at most 4 cycles | 3 cycles | bench `test=workload`, sign-off |
+| setup with OCV | met at every corner | +12.4 ps at SS, +125.8 ps at TT, +181.9 ps at FF (functional mode; output paths at TT and FF); shift mode +892.7 ps | sign-off |
+| hold | met at every corner | +9.0 ps at FF, +24.8 ps at TT, +43.1 ps at SS, both modes | sign-off |
+| clock slew at TT | at most 60 ps (kit) | 23.8 ps | sign-off |
+| port registers from the mean clock arrival | within 47.05 ps at every corner | 31.6 ps at SS, 25.2 ps at TT, 21.7 ps at FF (577 registers) | sign-off |
+| SLVT share of cells | at most 25% | 21.9% of the routed cells | `scripts/cell_targets.py` |
+| flops behind clock gates | at least 92% | 99.9% of the routed flops | `scripts/cell_targets.py` |
+| idle standard-cell power | at most 12% of full load | 2.9% (0.78 of 28.80 mW; routed, extracted; SRAM power is an estimate) | `tests/power/run.sh` |
+| partial-load power | at most 40% of full load | 20.0% of 28.80 mW (as above) | `tests/power/run.sh` |
+| static IR drop per rail | at most 2% | 1.67% on VSS (11.7 mV), 1.06% on VDD (estimates: SRAM power from typical-only views) | sign-off `ir` |
+| die area | at most 51,054 um2 | 51,054 um2 (265.572 x 192.24 um) | sign-off `goals` |
+| cells | about 50,000 placed (estimate) | 132,497 placed (132,479 without taps and fill; 115,279 logic cells), at `MAC_LANES` = 1 | sign-off `size` |
+
+SRAM delays and power rest on the typical-only macro views, so every figure that includes them (power, IR drop, the
+SRAM arcs of the timing models) is an estimate.
 
 ## Test command
 
@@ -55,31 +60,41 @@ the placed database and constraints with one fault each (weight outputs without 
 port that does not exist, a bank pushed into its neighbour, a bank 6 nm off its pin tracks, a bank with its VDD pin
 unconnected) and the floorplan check must fail on a wrong layer setting and a moved pin. The flow runs beside the
 benches and the test command, and the checks on the placed database start as soon as it is written, so the flow sets
-the length of CI: 37 minutes at `JOBS=4` on a loaded machine (commit 990b484), 31 of them to the placed database.
-The same steps one after another took 50 minutes.
+the length of CI: 24.8 minutes (1,489 s) in the CI run of commit b563a1a, and 37 minutes at `JOBS=4` on a loaded
+machine at commit 990b484, 31 of them to the placed database. The same steps one after another took 50 minutes.
 
 ## Building and sign-off
 
-`make signoff` rebuilds everything from a clean checkout: the flow to the GDS (`make final`), the project's own checks
-on the routed database (`scripts/own_checks.sh`: clock insertion and port-register spread at both corners,
-utilization, SLVT share, flops behind gates, the four-state reset run, a scan shift through every chain and power at
-TT for idle, partial and full load), the hand-off views, then `signoff run` with every check in both modes. An own
-check that misses writes its figure into signoff/pending under a key without a colon. Run g's stages:
+`make signoff` rebuilds everything from a clean checkout. It runs the flow to the GDS (`make final`, each stage
+bringing the one before it up to date with its own steps: the placement check and report, hold mending and the TT
+clock report after the tree), then two lanes side by side: the project's own checks on the routed database
+(`scripts/own_checks.sh`: clock insertion and port-register spread at both corners, utilization, SLVT share, flops
+behind gates, the four-state reset run, a scan shift through every chain, and power at TT for idle, partial and full
+load), and the hand-off views with their check followed by `signoff run` with every check in both modes. An own
+check that misses writes its figure into signoff/pending under a key without a colon, and fails the target.
+`make release` does the same with sign-off's release bars (`--release`), where nothing may be open. `JOBS` sets the
+threads of the flow stages and own checks, and `SIGNOFF_JOBS` those of the sign-off run. Release 1.0 came from
+`make release JOBS=8 SIGNOFF_JOBS=8`, whose stages took:
 
 | stage | time | peak memory | threads |
 | --- | --- | --- | --- |
-| synthesis to placement, with its check and report | 31 min | 3.1 GB | 8 |
-| clock tree with its repair and the TT clock report | 25 min | 2.9 GB | 6 |
-| hold mending on the tree | 8 min |  | 4 |
-| global routing with repair | 31 min (67 in run f) | 4.5 GB | 8 |
-| detailed routing | 2 h 14 min | 44.2 GB | 12 |
-| fill, extraction, GDS | 9 min | 4.8 GB | 8 |
-| hand-off views | 6 min | | 3 |
-| sign-off run | 41 min | | 12 |
+| synthesis to placement, with its check and report | 26 min | 2.2 GB | 8 |
+| clock tree with its repair | 16 min | 2.8 GB | 6 |
+| hold mending and the TT clock report | 6 min | | 4, 8 |
+| global routing with repair | 24 min (67 in run f) | 4.3 GB | 8 |
+| detailed routing | 2 h 12 min | 42.6 GB | 12 |
+| fill, extraction, GDS | 10 min | 4.5 GB | 8 |
+| hand-off views and their check | 6 min | | 3 sessions of 8 |
+| own checks, beside the views and sign-off | 66 min | | 8 |
+| sign-off run with the release bars | 52 min (45 min for the second run, at 10 threads) | | 8 |
 
-Detailed routing is pinned at 12 threads (`ROUTE_CORES`); at 14 it peaked at 46 GB of the machine's 48 in run f.
-`make -C flow final ECO=1` puts the ECO stage (`flow/scripts/eco.tcl`) before the final stage. It is not part of
-`make signoff`: on run f its detailed route took the whole die again (runs/eco_f.rst).
+The flow from the empty folder to the GDS took 3 h 33 min (runs/release_1.0.rst).
+
+The tree is pinned at 6 threads (`CTS_CORES`), hold mending at 4 (`MEND_CORES`) and detailed routing at 12
+(`ROUTE_CORES`), the counts of run g, so that a rebuild repeats; at 14 threads detailed routing peaked at 46 GB of the
+machine's 48 in run f. `make -C flow final ECO=1` puts the ECO stage (`flow/scripts/eco.tcl`) before the final stage.
+It is not part of `make signoff`, since no violation is left for it: on run f its detailed route took the whole die
+again (runs/eco_f.rst).
 
 ## Hand-off views
 
@@ -89,9 +104,29 @@ typical-only macro views and is an estimate), netlists with and without physical
 constraints for the functional and the shift mode at each corner, and the GDS. `make views-check` loads them in
 OpenROAD and reads each mode's constraints against the netlist, and must fail on a constraint that names a missing pin.
 `make views-update` copies the LEF and the two timing models into `views/`, where they are committed, and sign-off
-compares them with the rebuilt ones (`rebuilt`). The timing models give one clock-to-output time per output, the
-latest, so hold across the block's boundary must be timed flat from the netlist, SPEF and constraints
-(doc/integration.rst).
+compares them with the rebuilt ones (`rebuilt`). The committed views are those of release 1.0 (run h); their files and
+sizes are listed in runs/release_1.0.rst. The timing models give one clock-to-output time per output, the latest,
+so hold across the block's boundary must be timed flat from the netlist, SPEF and constraints (doc/integration.rst,
+where every open item of the views is listed).
+
+## Closed and open
+
+Closed: every target of the table above, and sign-off of release 1.0 with the release bars; the pending list is
+empty.
+
+Open, none of them a sign-off item:
+
+- The SRAM macros have typical views only, so the SRAM part of power, IR drop and the timing models is an estimate.
+- The timing models give one clock-to-output arc an output, the latest, with no OCV derate, so hold across the
+  boundary must be timed flat. The shift-mode constraints written with the views take other reference pins than
+  sign-off's shift mode (doc/integration.rst, Sign-off status).
+- No SoC top has read the views, and the abstract was not compared with the GDS.
+- The ECO stage exists but is not used (runs/eco_f.rst).
+- A rebuild is not shown to repeat exactly. Run h, rebuilt from the commit that built run g's later stages, matched
+  run g line for line through placement and the tree, but its global route differed by one via and every later
+  stage a little from there (runs/release_1.0.rst). A further `make signoff` from a clean checkout can therefore
+  fail `rebuilt` on the committed timing models, whose pin capacitances and input constraints follow the routing,
+  until the rebuild repeats or its views are committed.
 
 ## Tools
 
