@@ -60,3 +60,15 @@ that waits for the core right after an error response. On RTL 8bcf5fa with that 
 The four survivors over all modules are the unreachable ones above. Of the control survivors, 96 is equivalent
 (``flush_error`` is already set in the sample state), 97 keeps one clock gate open for one extra cycle after reset,
 and 103 only adds stall cycles to the solver, which the 75,000-cycle bound does not see.
+
+Release run
+-----------
+
+The release run of release 1.0 (run h, ``--release``, runs/release_1.0.rst) drew the same survivors over all modules
+(1, 7, 10, 16) and, in control logic, 96, 103 and 111; 97 was set aside by the tool and redrawn. The mutants check
+passed (26 of 30, 17 of 20). Survivor 111 is new: ``control[2:0] == KIND_EXPO`` stuck at 1 in ``writes_slot`` of
+``rtl/srsce_solver.v``. By reading the interlock, it marks every instruction in flight as a writer of ``SLOT_S2`` or
+``SLOT_EA``, so the hazard term can only be true more often: the solver stalls more but computes the same weights,
+as with 103. No test catches it yet. A bench assertion on the solver's exact cycles per subband, against the
+schedule that the reference model implies, would catch both 103 and 111; it has not been written, and both stay
+listed here as open.

@@ -1,7 +1,8 @@
 Release 1.0: run h
 ==================
 
-Release 1.0 of ``yawl_srsce`` is run h, built and signed off by one command from a clean checkout:
+Release 1.0 of ``yawl_srsce`` is run h, built by one command from a clean checkout and signed off with the release
+bars on its databases:
 
 .. code-block:: text
 
@@ -37,7 +38,7 @@ Verdict
 
 ``report.json`` of that run says ``"verdict": "PASS"`` and ``"release": true``, with nothing left out of the run. Every
 check passed in both modes at SS, TT and FF: lock, rebuilt (the LEF equal, and no entry of either timing model
-different), size, placement, structure, design, bench, coverage, grid, crossings, macros, equiv, lvs, electrical,
+differing by sign-off's comparison), size, placement, structure, design, bench, coverage, grid, crossings, macros, equiv, lvs, electrical,
 parasitics, slack, corners, power, gatesim, ir, exceptions, constrained, clocks, sdc, routing, mutants, drc, rtl, goals
 and record. Not applicable: frozen (nothing is frozen), antenna (the kit has no antenna rules), levels (no hardened
 sub-block) and faults (none listed). The pending list was empty. ``record`` compares with runs/signoff.csv, which
@@ -48,6 +49,38 @@ Sign-off figures of run h: 132,497 placed cells (115,279 logic cells, 14,635 reg
 41.6 mW on sign-off's full-load workload at TT, 15.1 mW of it in the macros (an estimate); static IR drop 1.67% on VSS
 (11.7 mV) and 1.06% on VDD (estimates); line and branch coverage 95.0% and 94.7%; mutants 86.7% and 85.0% of the
 control mutants caught.
+
+What sign-off left out or estimated, in its own notes (each printed once here; mutant survivors are in
+runs/mutants.rst):
+
+.. code-block:: text
+
+   1 points in constant functions, or in code that constants switch off, are not counted
+   53256 markers lie in 15 rules that stock blocks break too, and are not judged
+   activity comes from a run without cell delays, so glitch power is left out
+   activity is counted from 446 to 105463 ns of the run's 105511
+   an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+   asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   black boxes with no layout, taken as their LEF pins: fakeram7_64x28, fakeram_256x128
+   compared only with scan_en = 0
+   control: set aside by rule, without proof, and redrawn: 97. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+   declared related, and left to timing where the SDC times them together: clk, fabric_clk
+   latches that are listed: 2
+   mode shift only shifts scan chains, and was not searched
+   neither Liberty nor the SDC limits fanout
+   nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   one set of RC rules serves the slow and the fast corner
+   outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 7 more
+   paths that touch fakeram7_64x28, fakeram_256x128 are estimates: the timing views are typical only
+   static, with ideal supplies: VSS at the 90 points of power.sources; VDD at the 120 points of power.sources
+   structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   the deck ran on 108 of the die's 540 windows; --seed draws others
+   the power of fakeram_256x128, fakeram7_64x28 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   timed by set_max_delay alone, with no port budget: fabric_rst_n, rst_n
+   unread inputs that are listed: 16
+
+So DRC judged a sample of 108 of the 540 windows, as sign-off draws them; LVS traced metal and vias to the cells'
+pins, since the kit has no LVS deck; and the gate-level comparison held ``scan_en`` at 0.
 
 Worst slack of each mode and corner
 -----------------------------------
