@@ -25,9 +25,13 @@ the same databases and views, unchanged:
    signoff run signoff/yawl_srsce.toml -j 10 --release      # 07:37 to 08:22 UTC
 
 Run h and run g come from the same commit's flow, and their placement and tree reports are equal line for line, but
-global routing differs by one via, and the routed results differ from there on. The cause of that difference was not
-found. So a rebuild of this commit is not shown to repeat run h exactly, and its ``rebuilt`` check compares the
-committed views of run h with views of a routing that may differ by as much as run g's did.
+global routing differs by one via, and the routed results differ from there on. Global routing itself repeats: run
+again from run h's saved tree database at the same 8 threads in another work folder (``make -C flow grt``, which
+found every earlier stage up to date and skipped it), it gave run h's log line for line, the same 1,080,127 vias and
+468 hold buffers. The difference therefore arose in the tree database, which for run g was built in another work
+folder and copied in (runs/route_g.rst), although its TT clock report equals run h's. Its exact cause was not found,
+so a rebuild of this commit is not shown to repeat run h, and its ``rebuilt`` check compares the committed views of
+run h with views of a routing that may differ by as much as run g's did.
 
 Verdict
 -------

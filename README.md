@@ -124,7 +124,8 @@ Open, none of them a sign-off item:
 - The ECO stage exists but is not used (runs/eco_f.rst).
 - A rebuild is not shown to repeat exactly. Run h, rebuilt from the commit that built run g's later stages, matched
   run g line for line through placement and the tree, but its global route differed by one via and every later
-  stage a little from there (runs/release_1.0.rst). A further `make signoff` from a clean checkout can therefore
+  stage a little from there; global routing run again from run h's tree repeated run h exactly, so the difference
+  arose in the tree database (runs/release_1.0.rst). A further `make signoff` from a clean checkout can therefore
   fail `rebuilt` on the committed timing models, whose pin capacitances and input constraints follow the routing,
   until the rebuild repeats or its views are committed.
 
