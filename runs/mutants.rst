@@ -72,3 +72,78 @@ passed (26 of 30, 17 of 20). Survivor 111 is new: ``control[2:0] == KIND_EXPO`` 
 as with 103. No test catches it yet. A bench assertion on the solver's exact cycles per subband, against the
 schedule that the reference model implies, would catch both 103 and 111; it has not been written, and both stay
 listed here as open.
+
+Solver pace check
+-----------------
+
+We first wrote the check as a monitor of the solver's issue signal, compiled under a define in a second bench. The
+mutants check cannot build it, because it simulates a flattened netlist in which the solver's internal names are
+gone:
+
+.. code-block:: text
+
+   ERROR mutants      0 of 1 items passed, 130 s
+           error run: the bench does not build: %Error: tb/yawl_srsce_tb.sv:1445:24: Can't find definition of 'u_weight_engine' in dotted scope/variable: 'dut.u_weight_engine'
+
+The testbench now checks the schedule at the ports instead, in every run. With at most eight antennas and
+``wgt_ready`` held high, the lanes finish their share of a subband while the solver runs, so each subband's first
+weight beat follows the previous one's by exactly one solver run. A run takes two cycles from the pending Gram matrix
+to the first issue, END's issue cycle, seven cycles to the publish of Im and one more before the next run starts.
+``scripts/gen_solver_program.py --schedule tb/yawl_srsce_solver_schedule.svh`` replays the ROM's program under the
+interlock's rules and writes END's issue cycle (380), so the bench expects 390 cycles. The ROM it writes stays
+byte-identical. Seven of the eleven runs check 181 subband intervals between them (3 to 45 each), and the ``odd``
+run fails if it checks none.
+
+The replay differs from ``schedule()`` in one rule. The running maximum is not interlocked, because EXPO takes it at
+its own write-back, after every older FIN_MAX instruction has written back. ``schedule()`` still holds an EXPO until
+8 cycles after the last of them. At both EXPO instructions (10 and 165) that is 7 cycles more than the hardware
+waits, so the plan that the generator prints ends at cycle 394 ("about 395 cycles") and the hardware's at 380. In a
+scratch build of the bench, a monitor of the issue signal saw every instruction of all 388 program runs of the
+eleven runs issue at the replayed cycle, once the cycles spent waiting for Im were taken into account. The list
+scheduler with the hardware's rule gives the same ROM, and we left it unchanged.
+
+We made three changes by hand, each in a copy of the RTL, and ran the bench on them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change in ``rtl/srsce_solver.v``
+     - subband interval
+     - runs failed
+   * - mutant 111, ``control[2:0] == KIND_EXPO`` stuck at 1 in ``writes_slot``
+     - 492 cycles
+     - all 5 tried (odd, scale, partial, malformed, axil)
+   * - ``control[16:12] == slot`` stuck at 1 in the shift-amount source, which adds stalls
+     - 469 cycles
+     - 7 of 11
+   * - mutant 103, ``control[6:5] == FIN_RF`` inverted at the ac stage in the shift-amount source
+     - 390 cycles
+     - 0 of 11
+
+On RTL 90aa260 with this bench, ``signoff run signoff/yawl_srsce.toml -j 4 --only design,bench,coverage,mutants``
+passed design, bench and coverage and gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 502 s
+   all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 1 set aside)
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - survivors
+   * - all modules
+     - 26 of 30
+     - 1, 7, 10, 16 (the unreachable ones above)
+   * - control logic
+     - 18 of 20
+     - 96, 103
+
+Mutant 111 is caught, first by the ``scale`` run. Mutant 103 adds no stall, contrary to the reading above. Its term
+compares a destination field with the source of a shift amount (slots 22 to 24), and no ROM word has a destination
+above 21, so the term is 0 with and without the mutant and no signal changes. The tool's proof did not finish, so it
+stays a survivor. The eleven runs took 6.2 s together. The gate-level runs, which also run the pace check, were not
+run.

@@ -528,6 +528,21 @@ module yawl_srsce_tb;
   bit wgt_was_stalled;
   logic [143:0] wgt_stalled_beat;
 
+  // SOLVER PACE
+  // With at most eight antennas and wgt_ready held high, the lanes form the next Gram matrix and apply the last Im
+  // while the solver runs, so the solver sets the pace. A run takes two cycles from the pending Gram matrix to the
+  // first issue, END's issue cycle as the program generator replays the interlock, seven cycles from END's issue to
+  // the publish of Im, and one more before the next run starts. Each subband's first weight beat must follow the
+  // previous one's by exactly that period, so a stall that the interlock adds is seen at the ports.
+  `include "yawl_srsce_solver_schedule.svh"
+
+  localparam int SOLVER_PERIOD = 2 + SOLVER_END_ISSUE + 7 + 1;
+  localparam int PACED_ANTENNAS = 8;
+
+  longint weight_subband_cycle;  // cycle of the current subband's first beat
+  bit weight_paced;              // wgt_ready high since the job was armed
+  int paced_intervals;           // subband intervals checked against SOLVER_PERIOD
+
   always @(posedge clk) begin : weight_monitor
     int slot;
     int antennas;
@@ -535,6 +550,8 @@ module yawl_srsce_tb;
     logic [143:0] expected;
     logic [143:0] beat;
     beat = {wgt_last, wgt_antenna, wgt_subband, wgt_exponent, wgt_data};
+    if (!wgt_ready)
+      weight_paced = 1'b0;
     if (checking && !core_quiet) begin
       if (wgt_was_stalled && !wgt_grace && (!wgt_valid || beat !== wgt_stalled_beat))
         fail("weight beat withdrawn or changed before it was accepted");
@@ -569,6 +586,16 @@ module yawl_srsce_tb;
                          expected[127:0]));
         if (wgt_last !== (weight_count == total - 1))
           fail($sformatf("wgt_last is %b on beat %0d of %0d", wgt_last, weight_count + 1, total));
+        if (weight_in_subband == 0) begin
+          if (weight_paced && antennas <= PACED_ANTENNAS && wgt_subband != 0) begin
+            paced_intervals = paced_intervals + 1;
+            if (cycle - weight_subband_cycle != SOLVER_PERIOD)
+              fail($sformatf("%s: subband %0d began %0d cycles after subband %0d, expected the solver's %0d",
+                             case_name[slot], wgt_subband, cycle - weight_subband_cycle, wgt_subband - 1,
+                             SOLVER_PERIOD));
+          end
+          weight_subband_cycle = cycle;
+        end
         weight_antennas_seen[wgt_antenna] = 1'b1;
         weight_in_subband = weight_in_subband + 1;
       end
@@ -1077,6 +1104,7 @@ module yawl_srsce_tb;
       weight_subband = 0;
       weight_in_subband = 0;
       weight_antennas_seen = '0;
+      weight_paced = 1'b1;
     end
 
     // STATUS is read in the first fabric cycle after the response, which must already show the outcome
@@ -1442,6 +1470,9 @@ module yawl_srsce_tb;
     weight_subband = 0;
     weight_in_subband = 0;
     weight_antennas_seen = '0;
+    weight_subband_cycle = 0;
+    weight_paced = 1'b0;
+    paced_intervals = 0;
     wgt_ready_mode = 0;
     wgt_stall = 0;
     wgt_grace = 1'b0;
@@ -1520,6 +1551,8 @@ module yawl_srsce_tb;
       default: fatal($sformatf("unknown test '%s'", test_name));
     endcase
     repeat (16) @(posedge clk);
+    $display("%0d subband intervals checked against the solver's period of %0d cycles", paced_intervals,
+             SOLVER_PERIOD);
     finish_run();
   end
 

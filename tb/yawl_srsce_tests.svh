@@ -195,6 +195,8 @@
     run_job(0);
     load_case("lanes", 1);
     run_job(1);
+    if (paced_intervals == 0)
+      fail("no subband interval was checked against the solver's period");
   endtask
 
   // WEIGHT SCALE
