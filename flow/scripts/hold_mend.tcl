@@ -59,4 +59,6 @@ for {set round 0} {$round < 8} {incr round} {
 puts "hold mending buffers: $inserted"
 report_worst_slack -max
 report_worst_slack -min
+source [file join [file dirname [info script]] net_order.tcl]
+order_net_pins
 orfs_write_db $::env(RESULTS_DIR)/4_cts.odb

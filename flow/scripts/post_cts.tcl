@@ -1,3 +1,6 @@
+source [file join [file dirname [info script]] net_order.tcl]
+order_net_pins
+
 # PORT BUDGETS AFTER THE TREE
 # Port delays count from the mean clock arrival at the registers, which exists only once the tree is built, so
 # the constraints are read again here, after every change to the tree, and before timing repair.
@@ -47,9 +50,10 @@ proc input_of {inst} {
   return ""
 }
 
+# The values are summed in sorted order, so that the mean does not depend on the order of the list.
 proc mean {values} {
   set sum 0.0
-  foreach value $values {
+  foreach value [lsort -real $values] {
     set sum [expr {$sum + $value}]
   }
   return [expr {$sum / [llength $values]}]
@@ -170,10 +174,16 @@ proc port_register_pins {{clock clk}} {
       lappend inputs $port
     }
   }
-  set cells [lsort -unique [concat [get_cells -of_objects [get_fanout -from $inputs -endpoints_only -flat]] \
-    [get_cells -of_objects [get_fanin -to [all_outputs] -startpoints_only -flat]]]]
+  # The cells are taken in name order. Sorted as Tcl handles they followed memory addresses, which differ from run
+  # to run, and the port balance below moves the first register it meets behind each upper net.
+  set cells [dict create]
+  foreach cell [concat [get_cells -of_objects [get_fanout -from $inputs -endpoints_only -flat]] \
+    [get_cells -of_objects [get_fanin -to [all_outputs] -startpoints_only -flat]]] {
+    dict set cells [get_full_name $cell] $cell
+  }
   set pins {}
-  foreach cell $cells {
+  foreach name [lsort [dict keys $cells]] {
+    set cell [dict get $cells $name]
     foreach pin [get_pins -of_objects $cell] {
       set names {}
       foreach pin_clock [get_property $pin clocks] {
