@@ -145,5 +145,6 @@ passed design, bench and coverage and gave:
 Mutant 111 is caught, first by the ``scale`` run. Mutant 103 adds no stall, contrary to the reading above. Its term
 compares a destination field with the source of a shift amount (slots 22 to 24), and no ROM word has a destination
 above 21, so the term is 0 with and without the mutant and no signal changes. The tool's proof did not finish, so it
-stays a survivor. The eleven runs took 6.2 s together. The gate-level runs, which also run the pace check, were not
-run.
+stays a survivor. The eleven runs took 6.2 s together. The gate-level runs also run the pace check. With this bench,
+``signoff run signoff/yawl_srsce.toml -j 4 --only gatesim`` on run g's synthesis and final netlists passed 22 of 22
+items (every run from three random starts and from all ones, 626 s).
