@@ -77,6 +77,8 @@ Notes on the views:
   estimate. The timing models cover the functional mode. The shift mode is timed flat, from the netlist, the SPEF and
   the shift-mode constraints.
 - Timing-model arcs count from the clock pins, so they include the block's clock insertion delay.
+- Each timing model is written in an OpenROAD session of its own, with only its corner's cell libraries loaded. With
+  both corners in one session, the FF model would take the SS clock-to-output times and hide hold misses at the top.
 - The ASAP7 extraction rules hold one process corner, so the SS and FF SPEF files are the same extraction.
 - The standalone constraints are written back from the timer at each corner. Their port budgets name the reference pin
   that the block's constraints chose at that corner, and every value is a number in ps or fF.

@@ -50,8 +50,9 @@ SRAM arcs of the timing models) is an estimate.
     make test
 
 runs `signoff run signoff/yawl_srsce.toml --only lock,design,bench,coverage,mutants`: the bit-exact top-level bench
-against the reference model's vectors (eleven runs, all passing), its coverage of the RTL (90% of lines and branches,
-no exclusions), and the mutants (26 of 30 and 16 of 20 caught, runs/mutants.rst).
+against the reference model's vectors (eleven runs, all passing; seven of them also hold the solver to its exact
+issue schedule at the weight outputs), its coverage of the RTL (90% of lines and branches, no exclusions), and the
+mutants (26 of 30 and 18 of 20 caught, runs/mutants.rst).
 
 `make ci` runs everything that CI runs: the model's self tests, the unit benches, the four-state run from power-up,
 the test command, the flow through placement with its checks, the early sign-off on the placed database, the
