@@ -69,15 +69,20 @@ route: grt
 	test $(RESULTS)/5_route_routed.odb -nt $(RESULTS)/5_3_fillcell.odb || \
 	  cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route_routed.odb
 
+# ECO = 1 (the default) runs the threshold-voltage swap stage (scripts/eco_swap.tcl) between routing and the final
+# stage: it mends the slew that the estimate before routing missed without moving a cell or a wire. ECO = reroute runs
+# the older stage that adds buffers and routes the touched nets again (scripts/eco.tcl; its router took the whole die
+# again on run f, runs/eco_f.rst). ECO = 0 runs none, and the final stage reads the routed database.
+ECO ?= 1
+ECO_SCRIPT = $(if $(filter reroute,$(ECO)),eco.tcl,eco_swap.tcl)
+
 eco: route
 	test $(RESULTS)/5_4_eco.done -nt $(RESULTS)/5_route_routed.odb || { \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  rm -f $(RESULTS)/5_4_eco.done && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco && \
 	  touch $(RESULTS)/5_4_eco.done; }
 
-# ECO = 1 puts the ECO between routing and the final stage.
-ECO ?= 0
-
-final: $(if $(filter 1,$(ECO)),eco,route)
+final: $(if $(filter 0,$(ECO)),route,eco)
 	$(ORFS) finish
 
 # Clock and utilization targets of the routed database, one corner a session. The limits can be overridden
