@@ -76,11 +76,14 @@ route: grt
 ECO ?= 1
 ECO_SCRIPT = $(if $(filter reroute,$(ECO)),eco.tcl,eco_swap.tcl)
 
+# The stage runs again when the routed database is newer than its mark or its script's content has changed (the
+# mark holds the script's checksum).
 eco: route
-	test $(RESULTS)/5_4_eco.done -nt $(RESULTS)/5_route_routed.odb || { \
+	{ test $(RESULTS)/5_4_eco.done -nt $(RESULTS)/5_route_routed.odb && \
+	  sha256sum < scripts/$(ECO_SCRIPT) | cmp -s - $(RESULTS)/5_4_eco.done; } || { \
 	  rm -f $(RESULTS)/5_4_eco.done && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco && \
-	  touch $(RESULTS)/5_4_eco.done; }
+	  sha256sum < scripts/$(ECO_SCRIPT) > $(RESULTS)/5_4_eco.done; }
 
 final: $(if $(filter 0,$(ECO)),route,eco)
 	$(ORFS) finish

@@ -4,11 +4,12 @@
 # such net for the same cell at a lower threshold voltage (_R to _L, _L to _SL). The cells of one function and size
 # share their outline and pin shapes across threshold voltages, so no cell moves and no wire changes. A swap is kept
 # only if the net then meets the ECO's bar and the worst setup and hold slack through the driver stay at least as
-# good as before or above zero; otherwise it is undone. The result is written as 5_route.odb, which the final stage
-# reads, and the swaps are listed in the stage's report.
+# good as before or above zero; otherwise it is undone. The swaps are made on a fresh copy of the routed database and
+# written as 5_route.odb, which the final stage reads; the stage's report lists them.
 #
-# The metal fill of the final stage is not in this database and adds capacitance to every wire, so the bar here lies
-# ECO_SLEW_MARGIN percent below each pin's limit. A pin over the limit itself that no swap mends stops the stage.
+# The metal fill of the final stage is not in this database. On run k the worst pin read the same slew with and
+# without it, and the bar lies ECO_SLEW_MARGIN percent (5) below each pin's limit. A pin over the limit itself that
+# no swap mends stops the stage.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_routed.odb 5_route.sdc
 source $::env(LAYER_PARASITICS_FILE)
@@ -126,6 +127,7 @@ foreach item $near {
 }
 
 set swapped {}
+set swaps {}
 set drivers [lsort -unique [lmap item $near {driver_of [lindex $item 0]}]]
 foreach item $near {
   if {[driver_of [lindex $item 0]] eq ""} {
@@ -163,6 +165,7 @@ foreach inst $drivers {
   set final [[master_of $inst] getName]
   if {$final ne $original} {
     lappend swapped $inst
+    lappend swaps $inst $final
     puts $report [format "  swapped %s: %s to %s, worst setup %.1f to %.1f ps, worst hold %.1f to %.1f ps" $inst \
       $original $final $setup_before [worst_slack $inst max] $hold_before [worst_slack $inst min]]
   } else {
@@ -186,4 +189,18 @@ if {[llength $end_over] > 0} {
 puts $report "ECO SWAP PASS"
 close $report
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The extraction re-encodes the wires of the database it ran on (on run k it dropped the 6 nm line-end extensions of
+# ten M2 segments, which sign-off's LVS then missed in the GDS). So the swaps are made on a fresh copy of the routed
+# database, which no extraction has touched, and that copy is written.
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $::env(RESULTS_DIR)/5_route_routed.odb
+set routed_block [[$routed_db getChip] getBlock]
+foreach {inst master} $swaps {
+  set target [$routed_block findInst $inst]
+  set cell [$routed_db findMaster $master]
+  if {$target eq "NULL" || $cell eq "NULL" || ![$target swapMaster $cell]} {
+    error "ECO swap: could not swap $inst to $master in the routed database"
+  }
+}
+odb::write_db $routed_db $::env(RESULTS_DIR)/5_route.odb
+puts "ECO swap: [expr {[llength $swaps] / 2}] swaps written to 5_route.odb on the routed database as detailed routing left it"
