@@ -11,7 +11,8 @@ does at its ports and registers is in the interface specification (*Yawl-SRSCE i
 
 Every measured figure in these notes comes from run h, the release run of release 1.0 (*Release 1.0: run h*), unless a
 row says otherwise. Each figure stands in one table, so
-that a later run replaces it there.
+that a later run replaces it there. The timing models committed in ``views/`` are now run k's, after its ECO stage
+(runs/rebuild_k.rst); the LEF abstract is the same as release 1.0's, and release 1.0's timing models are in its commit.
 
 Outline and views
 -----------------

@@ -317,7 +317,9 @@ margin (RSZ-0064). In run g's first tree these were crossings into the shadow re
 and scan inputs, up to 40 ps short at FF with setup slack to spare. ``flow/scripts/hold_mend.tcl`` therefore runs
 once on the saved tree and gives each endpoint inside the margin that has at least 100 ps of setup slack a
 ``BUFx2_ASAP7_75t_R`` of its own in front of the pin, round after round. We mend them here and not after routing,
-because in the ECO trial on run f the router took up the whole die, not only the touched nets.
+because in the ECO trial on run f the router took up the whole die, not only the touched nets. After routing, the
+ECO stage (``flow/scripts/eco_swap.tcl``) mends only slew, by threshold-voltage swaps that move no cell or wire; it
+was added after run k's routed database had one net over the slew limit at SS (runs/rebuild_k.rst).
 
 Run g's tree and global route against run f's, at the slow corner with the flow's parasitics (estimated wires at the
 tree, global-route wires after it):

@@ -169,6 +169,46 @@ clocks before the clock tree. A record of each run that decided something is bes
      - pass (sign-off drc and lvs)
      - 132,497 placed, 16,787
      - release_1.0.rst
+   * - i
+     - 89283ce, flow of commit 90aa260, ``make signoff`` from a clean checkout
+     - global routing (stopped: its tree differed from run h's)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not run
+     - synthesis and placement equal to run h's
+     - rebuild_k.rst
+   * - j
+     - 89283ce, flow of commit 525c933 (pins and port registers in name order), ``make signoff`` from a clean checkout
+     - detailed routing (ended by a machine stop)
+     - +3.93 ps after the tree (flow's margins)
+     - 0
+     - +11.54 ps after the tree
+     - 0
+     - not run
+     - 761 hold mending buffers
+     - rebuild_k.rst
+   * - k
+     - 89283ce, flow of commit 525c933 (checkout cd2d7c7), ``make signoff`` from a clean checkout on a new machine
+     - GDS, SIGNOFF FAIL (slew at SS on one net; ``rebuilt`` against run h's views)
+     - +11.3 ps at SS (sign-off)
+     - 0
+     - +9.7 ps at FF, +42.6 ps at SS (sign-off)
+     - 0 router violations
+     - pass (sign-off drc and lvs)
+     - 132,458 placed, 16,784
+     - rebuild_k.rst
+   * - k, after the ECO stage
+     - as above, with the ECO stage of commit 6c46b76 (two threshold-voltage swaps), from the routed database on
+     - GDS, SIGNOFF PASS
+     - +11.3 ps at SS (sign-off)
+     - 0
+     - +9.7 ps at FF, +42.6 ps at SS (sign-off)
+     - 0 router violations
+     - pass (sign-off drc and lvs)
+     - 132,458 placed, 16,784
+     - rebuild_k.rst
 
 Runs b, c and d ran side by side at four threads each. The mutants are recorded in mutants.rst.
 

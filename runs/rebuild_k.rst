@@ -1,5 +1,5 @@
-Run j: a rebuild that repeats
-=============================
+Runs i to k: a rebuild that repeats, and the ECO stage
+=====================================================
 
 Run h, release 1.0, was built from a clean checkout, but its sign-off first failed on ``rebuilt``: the committed
 timing models were run g's, and run g's routing differed from run h's by one global-route via. The cause had not
@@ -63,9 +63,212 @@ folder, from run h's saved placement:
      - DEF equal, route guides equal byte for byte, step logs equal except for paths
 
 The saved databases themselves are not equal byte for byte. We did not find what differs inside them; every DEF
-written from them is equal, and the guides that detailed routing reads are equal. Detailed routing, the final stage
-and the views ran once, in run j only, so their repeat is not shown here.
+written from them is equal, and the guides that detailed routing reads are equal. Run j ended in the third iteration of detailed routing,
+when the machine was stopped; its build folders were lost with the machine.
 
 The tree of the new flow is close to run h's: the same tree report at TT (14,646 clock pins, worst slew 42.2 ps,
 none over 55 ps), 761 hold mending buffers against 759, and the same worst slack after the tree (+3.93 ps setup,
 +11.54 ps hold with the flow's margins).
+
+Run k: the clean rebuild on a new machine
+-----------------------------------------
+
+Run k is ``make signoff JOBS=8 SIGNOFF_JOBS=8 RECORD=--record`` from a clean checkout of commit cd2d7c7 (the flow of
+525c933; only documents changed between them) into an empty folder, on a replacement machine (15 cores, 47 GB).
+Every figure that run j and its second build recorded came out the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run j
+     - run k
+   * - tree report at TT
+     - 14,646 clock pins, worst slew 42.2 ps, none over 55 ps
+     - the same
+   * - hold mending buffers
+     - 761
+     - 761
+   * - worst slack after the tree (flow's margins)
+     - +3.93 ps setup, +11.54 ps hold
+     - the same
+   * - detailed routing, violations after iterations 0, 1 and 2
+     - 26,913, 3,188, 1,982
+     - the same
+
+Run k goes on to 77, 13, 12, 12 and 0 violations. Its stages took (from the step logs; elapsed time and peak
+resident memory):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - peak memory
+     - threads
+   * - synthesis
+     - 3 min
+     - 1.0 GB
+     - 8
+   * - floorplan, macros, taps, grid
+     - 1 min 20 s
+     - 1.3 GB
+     - 8
+   * - global placement, resizing, detailed placement
+     - 14 min
+     - 2.4 GB
+     - 8
+   * - placement check and report
+     - 2 min 35 s
+     -
+     - 8
+   * - clock tree with its repair
+     - 11 min 39 s
+     - 3.1 GB
+     - 6
+   * - hold mending and the TT clock report
+     - 4 min 47 s
+     -
+     - 4, 8
+   * - global routing with repair (480 hold buffers)
+     - 19 min 50 s
+     - 4.5 GB
+     - 8
+   * - detailed routing
+     - 1 h 20 min 49 s
+     - 44.4 GB
+     - 12
+   * - fill, extraction, reports, GDS
+     - 9 min
+     - 4.8 GB
+     - 8
+
+The flow from the empty folder to the GDS took about 2 h 28 min (by the times of the step logs), against 3 h 33 min for
+run h on the earlier machine. Its sign-off (``signoff run`` with ``--record``, beside the own checks, which all
+passed) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL yawl_srsce (not signed off): 27 passed; failed: electrical, rebuilt; not applicable: frozen, antenna, levels, faults, record
+   fail slew/func/SS: 2 pins over; worst u_weight_engine/_62561_/B 0.3413 ns (at most 0.32), u_weight_engine/_62557_/Y 0.3373 ns (at most 0.32)
+   fail views/yawl_srsce_SS.lib: 787 entries differ from build/views/yawl_srsce_SS.lib
+   fail views/yawl_srsce_FF.lib: 782 entries differ from build/views/yawl_srsce_FF.lib
+
+``rebuilt`` failed as it had to: the committed timing models were run h's, from the flow before the fix, and run k's
+tree differs from run h's. The LEF abstract was equal.
+
+Slew at SS: cause and fix
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_weight_engine/_23253_`` is a two-pin net from an ``AOI22x1_ASAP7_75t_R`` at (114, 115) um to an ``AND5x1`` input
+at (180, 105) um. Global routing gave it a detour down to y = 96.3 um on M5 and 66 um along M6, and detailed routing
+followed the guide: about 92 um of wire, 20.6 fF. The repair after global routing holds slew 15% below the limit
+(``SLEW_MARGIN``) on the flow's wire estimate, which put the net under that bar; the extraction of the routed
+database gives 341.3 ps at the load pin. The same extraction made from the routed database before metal fill
+(``extract_parasitics`` with the kit's rules, run here as a probe) gives the same 341.3 ps, so fill plays no part:
+the estimate before routing is short on this net.
+
+Run h passed with the same margin, since its placement of these cells differed. No margin before routing can be
+sure to cover every net, so the fix is a scripted ECO stage on the routed database, ``flow/scripts/eco_swap.tcl``,
+now part of ``make signoff`` (``ECO = 1`` by default in ``flow/Makefile``). It extracts the routed database as the
+final stage does, lists every pin whose slew at SS lies within 5% of its limit, and swaps the driver of each for the
+same cell at the next lower threshold voltage (``_R`` to ``_L``, ``_L`` to ``_SL``). The threshold-voltage
+variants of one cell share their outline and pin shapes, so no cell moves and no wire changes. A swap is kept only
+if setup and hold slack through the cell stay at least as good as before or above zero, and the stage stops the flow
+if any pin is still over its limit. With ``ECO_FAIL_SCALE=0.8`` (the limit taken at 80%) on run k's database it
+stopped as it should, with 168 pins over and no database written.
+
+On run k's routed database it gave:
+
+.. code-block:: text
+
+   ECO SWAP: bar 5% below each pin's slew limit at the slow corner
+   before: 2 pins over their limit, 3 over the bar
+     over the bar: scan_out[5] 313.5 ps (limit 320.0 ps)
+     over the bar: u_weight_engine/_62557_/Y 337.3 ps (limit 320.0 ps)
+     over the bar: u_weight_engine/_62561_/B 341.3 ps (limit 320.0 ps)
+     swapped u_weight_engine/_62557_: AOI22x1_ASAP7_75t_R to AOI22x1_ASAP7_75t_L, worst setup 231.1 to 281.6 ps, worst hold 243.3 to 232.3 ps
+     swapped wire7881: BUFx16f_ASAP7_75t_R to BUFx16f_ASAP7_75t_SL, worst setup 371.4 to 390.0 ps, worst hold 154.7 to 149.8 ps
+   after: 2 drivers swapped, 0 pins over 100.0% of their limit, 1 over the bar
+     still over the bar: scan_out[5] 307.6 ps (limit 320.0 ps)
+   ECO SWAP PASS
+
+``scan_out[5]`` is driven by a ``BUFx16f`` at its strongest threshold voltage, through the port's wire and the
+output load of the constraints; it stays 12 ps under its limit.
+
+LVS after the first ECO stage: cause and fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first version of the stage (commit 5dc63ed) wrote the database it had extracted. ``make signoff`` given again in
+run k's build folder ran it, the final stage, the views and sign-off; slew at SS then passed (``electrical`` 13 of
+13), but LVS failed:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 734 s
+   fail gds/wires: 10 wires, vias or pins of the database are missing from the GDS: on M2 at 128.814 16.785 um, on M2 at 200.634 30.195 um, on M2 at 98.616 38.835 um, on M2 at 94.614 42.705 um, on M2 at 70.674 52.497 um and 5 more
+
+Each place lies on the pin of an ``SDFHx1_ASAP7_75t_L`` flop, none near the two swapped cells. In the GDS before the
+ECO the M2 segment there starts at 128.811 um, after it at 128.817 um: a 6 nm line-end extension is gone. The DEF
+written from the database that the stage wrote (91 MB) differs from the routed database's (155 MB) in 2,332,736 of
+the latter's lines, against two lines (the swapped cells) for a run of the same script that read a saved extraction
+instead of extracting: the extraction re-encodes the wires of the database it runs on. The stage now makes its swaps on a fresh copy of the
+routed database, read in the same session and untouched by the extraction, and writes that copy (commit 6c46b76). Its
+run on a saved extraction of run k's routed database wrote a database whose DEF differs from the routed one in the
+two swapped cells only. The
+stage's mark now holds the script's checksum, so that a changed script runs the stage again.
+
+Run k after the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff JOBS=8 SIGNOFF_JOBS=8 RECORD=--record`` given again in run k's build folder at commit 6c46b76 ran the
+ECO stage (17:40 to 17:44, the same two swaps), the final stage (7 min), the views and their check (4.5 min), and
+then sign-off (about 39 min) beside the own checks (about 54 min, all passing):
+
+.. code-block:: text
+
+   SIGNOFF PASS yawl_srsce: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``rebuilt`` passed against the committed views of run k (commit 80feed3); the views this run built are equal to them
+byte for byte. ``record`` wrote runs/signoff.csv. Figures (sign-off, report of this run; own checks for insertion
+and spread):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run k
+   * - worst setup, functional mode
+     - +11.3 ps at SS, +109.1 ps at TT, +159.1 ps at FF
+   * - worst setup, shift mode
+     - +892.9 ps at SS, +909.2 ps at TT, +917.7 ps at FF
+   * - worst hold, both modes
+     - +42.6 ps at SS, +22.1 ps at TT, +9.7 ps at FF
+   * - clock slew at TT (kit bar 60 ps)
+     - 24.1 ps, 14,636 pins
+   * - port registers from the mean arrival (bar 47.05 ps)
+     - 29.8 ps at SS, 24.0 ps at TT, 21.0 ps at FF (577 registers)
+   * - clk insertion, latest register (own bar 600 ps)
+     - 571.4 ps at SS (mean 526.9 ps), 348.8 ps at FF
+   * - hold buffers
+     - 10,806 in the tree stage's repair, 761 in hold mending, 480 in global routing's repair
+   * - slew at SS
+     - every pin within its 320 ps limit (the ECO stage's two swaps)
+   * - placed cells, cell area
+     - 132,458, 16,784 um2; SLVT share 22.0%, flops behind gates 99.9%
+   * - die
+     - 51,054 um2 (265.572 x 192.24 um)
+   * - power at TT (own check; SRAM part an estimate)
+     - full load 28.80 mW; idle 2.9%, partial load 20.0% of it
+   * - static IR drop (estimate)
+     - 1.67% (11.7 mV)
+   * - routing
+     - 0 router violations, 1,213,312 vias, 684,581 um of wire; DRC and LVS pass
+
+These are run k's databases built in two invocations of ``make signoff``: the first, from the empty folder, through
+its sign-off; the second, after the ECO stage was added, from the routed database on. A single ``make signoff`` of
+commit 6c46b76 or later from a clean checkout has not been run; it has to reproduce these databases and views, which
+the repeat shown above makes likely but does not prove for detailed routing's later iterations and the stages after
+it.
+
+.. image:: route_k.png

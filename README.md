@@ -17,6 +17,12 @@ g's; with run h's views committed (3ff87b2), `signoff run signoff/yawl_srsce.tom
 ended SIGNOFF PASS (30 checks passed; frozen, antenna, levels and faults not applicable). Every sign-off check in
 both modes at SS, TT and FF passes, DRC and LVS among them, the own checks pass, and the pending list is empty.
 
+The last full run, run k (runs/rebuild_k.rst), rebuilt the block from a clean checkout with the flow that now
+repeats, needed a new ECO stage for one net over the slew limit, and with it ended SIGNOFF PASS (29 checks passed,
+the own checks too) on its databases, whose views are now the committed ones. It was built by two invocations of
+`make signoff` in one build folder, the second from the routed database on; a single clean `make signoff` of the
+current flow has not been run.
+
 Release 1.0 is commit 3ff87b2: the design, constraints, flow and sign-off configuration of f086ef5, from which run h
 was built, with run h's committed views. Between the two, only tests, a run record, the views and the
 placement-check guard of `flow/Makefile` changed. RTL is frozen at 89283ce (runs/README.rst).
@@ -68,34 +74,43 @@ machine at commit 990b484, 31 of them to the placed database. The same steps one
 
 `make signoff` rebuilds everything from a clean checkout. It runs the flow to the GDS (`make final`, each stage
 bringing the one before it up to date with its own steps: the placement check and report, hold mending and the TT
-clock report after the tree), then two lanes side by side: the project's own checks on the routed database
-(`scripts/own_checks.sh`: clock insertion and port-register spread at both corners, utilization, SLVT share, flops
-behind gates, the four-state reset run, a scan shift through every chain, and power at TT for idle, partial and full
-load), and the hand-off views with their check followed by `signoff run` with every check in both modes. An own
-check that misses writes its figure into signoff/pending under a key without a colon, and fails the target.
-`make release` does the same with sign-off's release bars (`--release`), where nothing may be open. `JOBS` sets the
-threads of the flow stages and own checks, and `SIGNOFF_JOBS` those of the sign-off run. Release 1.0 came from
-`make release JOBS=8 SIGNOFF_JOBS=8`, whose stages took:
+clock report after the tree, and the ECO stage after routing), then two lanes side by side: the project's own checks
+on the routed database (`scripts/own_checks.sh`: clock insertion and port-register spread at both corners,
+utilization, SLVT share, flops behind gates, the four-state reset run, a scan shift through every chain, and power at
+TT for idle, partial and full load), and the hand-off views with their check followed by `signoff run` with every
+check in both modes. An own check that misses writes its figure into signoff/pending under a key without a colon, and
+fails the target. `make release` does the same with sign-off's release bars (`--release`), where nothing may be
+open. `JOBS` sets the threads of the flow stages and own checks, and `SIGNOFF_JOBS` those of the sign-off run.
+
+The last full run, run k (runs/rebuild_k.rst), was `make signoff JOBS=8 SIGNOFF_JOBS=8 RECORD=--record` from a clean
+checkout of commit cd2d7c7 into an empty folder, on a machine with 15 cores and 47 GB. Its sign-off found one net
+over the slew limit at SS, which led to the ECO stage (commit 5dc63ed); the same command, given again in run k's
+build folder at that commit, ran the ECO stage on the routed database and everything after it. Its stages took:
 
 | stage | time | peak memory | threads |
 | --- | --- | --- | --- |
-| synthesis to placement, with its check and report | 26 min | 2.2 GB | 8 |
-| clock tree with its repair | 16 min | 2.8 GB | 6 |
-| hold mending and the TT clock report | 6 min | | 4, 8 |
-| global routing with repair | 24 min (67 in run f) | 4.3 GB | 8 |
-| detailed routing | 2 h 12 min | 42.6 GB | 12 |
-| fill, extraction, GDS | 10 min | 4.5 GB | 8 |
-| hand-off views and their check | 6 min | | 3 sessions of 8 |
-| own checks, beside the views and sign-off | 66 min | | 8 |
-| sign-off run with the release bars | 52 min (45 min for the second run, at 10 threads) | | 8 |
+| synthesis to placement, with its check and report | 21 min | 2.4 GB | 8 |
+| clock tree with its repair | 12 min | 3.1 GB | 6 |
+| hold mending and the TT clock report | 5 min | | 4, 8 |
+| global routing with repair | 20 min (67 in run f) | 4.5 GB | 8 |
+| detailed routing | 1 h 21 min | 44.4 GB | 12 |
+| ECO stage (extraction and threshold-voltage swaps) | 3 min | | 8 |
+| fill, extraction, GDS | 7 min | 4.8 GB | 8 |
+| hand-off views and their check | 4.5 min | | 3 sessions of 8 |
+| own checks, beside the views and sign-off | 54 min | | 8 |
+| sign-off run | 39 min | | 8 |
 
-The flow from the empty folder to the GDS took 3 h 33 min (runs/release_1.0.rst).
+The flow from the empty folder to the GDS took about 2 h 28 min before the ECO stage was added; release 1.0 (run h)
+took 3 h 33 min on the earlier machine (runs/release_1.0.rst).
 
 The tree is pinned at 6 threads (`CTS_CORES`), hold mending at 4 (`MEND_CORES`) and detailed routing at 12
-(`ROUTE_CORES`), the counts of run g, so that a rebuild repeats; at 14 threads detailed routing peaked at 46 GB of the
-machine's 48 in run f. `make -C flow final ECO=1` puts the ECO stage (`flow/scripts/eco.tcl`) before the final stage.
-It is not part of `make signoff`, since no violation is left for it: on run f its detailed route took the whole die
-again (runs/eco_f.rst).
+(`ROUTE_CORES`), so that a rebuild repeats; at 14 threads detailed routing peaked at 46 GB of the machine's 48 in
+run f. The ECO stage (`flow/scripts/eco_swap.tcl`, `ECO = 1` by default in `flow/Makefile`) extracts the routed
+database and swaps the driver of every pin within 5% of its slew limit at SS for the same cell at a lower threshold
+voltage, which moves no cell and no wire; it keeps a swap only if setup and hold through the cell hold, and stops the
+flow if a pin is still over its limit. `ECO=reroute` runs the older ECO that adds buffers and routes the touched
+nets again (`flow/scripts/eco.tcl`); on run f its detailed route took the whole die again (runs/eco_f.rst), so it is
+not used.
 
 ## Hand-off views
 
@@ -105,8 +120,8 @@ typical-only macro views and is an estimate), netlists with and without physical
 constraints for the functional and the shift mode at each corner, and the GDS. `make views-check` loads them in
 OpenROAD and reads each mode's constraints against the netlist, and must fail on a constraint that names a missing pin.
 `make views-update` copies the LEF and the two timing models into `views/`, where they are committed, and sign-off
-compares them with the rebuilt ones (`rebuilt`). The committed views are those of release 1.0 (run h); their files and
-sizes are listed in runs/release_1.0.rst. The timing models give one clock-to-output time per output, the latest,
+compares them with the rebuilt ones (`rebuilt`). The committed views are run k's, after its ECO stage (runs/rebuild_k.rst);
+those of release 1.0 (run h) are in its commit 3ff87b2, with their files and sizes in runs/release_1.0.rst. The timing models give one clock-to-output time per output, the latest,
 so hold across the block's boundary must be timed flat from the netlist, SPEF and constraints (doc/integration.rst,
 where every open item of the views is listed).
 
@@ -122,13 +137,13 @@ Open, none of them a sign-off item:
   boundary must be timed flat. The shift-mode constraints written with the views take other reference pins than
   sign-off's shift mode (doc/integration.rst, Sign-off status).
 - No SoC top has read the views, and the abstract was not compared with the GDS.
-- The ECO stage exists but is not used (runs/eco_f.rst).
-- A rebuild is not shown to repeat exactly. Run h, rebuilt from the commit that built run g's later stages, matched
-  run g line for line through placement and the tree, but its global route differed by one via and every later
-  stage a little from there; global routing run again from run h's tree repeated run h exactly, so the difference
-  arose in the tree database (runs/release_1.0.rst). A further `make signoff` from a clean checkout can therefore
-  fail `rebuilt` on the committed timing models, whose pin capacitances and input constraints follow the routing,
-  until the rebuild repeats or its views are committed.
+- A clean rebuild of the current flow has not yet been shown to end SIGNOFF PASS in one `make signoff`. The cause of
+  the earlier non-repeating rebuilds is found and fixed (the tree stage took the port registers in the order of their
+  Tcl handles, i.e. memory addresses): run k, on a new machine, gave run j's figures through the tree, hold mending
+  and the first three iterations of detailed routing (runs/rebuild_k.rst). Run k then needed the ECO stage, which was
+  added to the flow and run in run k's build folder from its routed database on, so run k's final database comes from
+  two invocations of `make signoff`, not one; with it run k ended SIGNOFF PASS. The committed views are run k's. A
+  `make signoff` from a clean checkout of the current commit, which must reproduce them, has not been run.
 
 ## Tools
 
