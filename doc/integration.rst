@@ -13,6 +13,8 @@ Every measured figure in these notes comes from run h, the release run of releas
 row says otherwise. Each figure stands in one table, so
 that a later run replaces it there. The timing models committed in ``views/`` are now run k's, after its ECO stage
 (runs/rebuild_k.rst); the LEF abstract is the same as release 1.0's, and release 1.0's timing models are in its commit.
+Run l, one ``make signoff`` of the current flow from a clean checkout, rebuilt the committed LEF and timing models
+byte for byte and ended SIGNOFF PASS (runs/rebuild_k.rst, Run l).
 
 Outline and views
 -----------------
@@ -513,6 +515,12 @@ Release 1.0 (run h, built by ``make release`` from a clean checkout) ends SIGNOF
 (*Release 1.0: run h*). Setup and hold are met at every corner in both modes, the port registers lie within 31.6 ps
 of the mean arrival at SS (limit 47.05 ps), 25.2 ps at TT and 21.7 ps at FF, and the worst clock edge at TT is
 23.8 ps (limit 60 ps). DRC and LVS pass, and the own checks pass beside sign-off.
+
+Run l, the last full run, is one ``make signoff`` from a clean checkout of the current flow, whose views are the
+committed ones; it ends SIGNOFF PASS with every own check passing. Its worst slack is +11.3 ps setup at SS
+(functional mode, output path to ``wgt_data[82]``) and +9.7 ps hold at FF; its port registers lie within 29.8 ps of
+the mean arrival at SS, 24.0 ps at TT and 21.0 ps at FF, and its worst clock edge at TT is 24.1 ps. The table below
+stays run h's.
 
 .. list-table::
    :header-rows: 1

@@ -209,6 +209,17 @@ clocks before the clock tree. A record of each run that decided something is bes
      - pass (sign-off drc and lvs)
      - 132,458 placed, 16,784
      - rebuild_k.rst
+   * - l
+     - 89283ce, flow of commit 193e5ba, one ``make signoff`` from a clean checkout into an empty folder
+     - GDS, SIGNOFF PASS (``record`` compared with run k's figures); databases and views equal to run k's after its
+       ECO stage
+     - +11.3 ps at SS (sign-off)
+     - 0
+     - +9.7 ps at FF, +42.6 ps at SS (sign-off)
+     - 0 router violations
+     - pass (sign-off drc and lvs)
+     - 132,458 placed, 16,784
+     - rebuild_k.rst
 
 Runs b, c and d ran side by side at four threads each. The mutants are recorded in mutants.rst.
 

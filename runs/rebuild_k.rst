@@ -1,11 +1,12 @@
-Runs i to k: a rebuild that repeats, and the ECO stage
-=====================================================
+Runs i to l: a rebuild that repeats, and the ECO stage
+======================================================
 
 Run h, release 1.0, was built from a clean checkout, but its sign-off first failed on ``rebuilt``: the committed
 timing models were run g's, and run g's routing differed from run h's by one global-route via. The cause had not
 been found, so a later ``make signoff`` could not be expected to reproduce the committed views. This record gives
-the cause, the fix, run j, the first clean build with it, which a machine stop ended in detailed routing, and run k,
-the clean build that followed.
+the cause, the fix, run j, the first clean build with it, which a machine stop ended in detailed routing, run k,
+the clean build that followed and led to the ECO stage, and run l, one ``make signoff`` of the whole flow from a
+clean checkout, which reproduced run k and ended SIGNOFF PASS.
 
 Cause
 -----
@@ -267,8 +268,155 @@ and spread):
 
 These are run k's databases built in two invocations of ``make signoff``: the first, from the empty folder, through
 its sign-off; the second, after the ECO stage was added, from the routed database on. A single ``make signoff`` of
-commit 6c46b76 or later from a clean checkout has not been run; it has to reproduce these databases and views, which
-the repeat shown above makes likely but does not prove for detailed routing's later iterations and the stages after
-it.
+commit 6c46b76 or later from a clean checkout had not been run then; run l, below, is that run.
 
 .. image:: route_k.png
+
+Run l: one ``make signoff`` from a clean checkout
+-------------------------------------------------
+
+Run l is ``make signoff JOBS=8 SIGNOFF_JOBS=8`` from a clean checkout of commit 193e5ba into an empty build folder,
+on the machine of run k (15 cores, 47 GB), with nothing else running beside it. It ran in one invocation: synthesis,
+floorplan, placement with its check and report, the tree, hold mending and the TT clock report, global routing,
+detailed routing, the ECO stage, fill, extraction and the GDS, then the own checks beside the views, their check and
+``signoff run``. No step was repeated or done by hand. ``RECORD`` was not given, so the ``record`` check compared
+every figure with runs/signoff.csv, which run k's sign-off after its ECO stage wrote.
+
+.. code-block:: text
+
+   SIGNOFF PASS yawl_srsce: 30 passed; not applicable: frozen, antenna, levels, faults
+   own checks: 0 errors
+
+Against run k, compared here from the two build folders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - what was compared
+     - run l against run k
+   * - step logs from synthesis through the final report (times, memory and paths left out)
+     - equal
+   * - synthesized netlist ``1_2_yosys.v``
+     - equal except the source paths of the checkout in its attributes
+   * - constraints after placement and after global routing
+     - equal byte for byte; after the tree, two ``set_timing_derate`` lines of the 64x28 buffers stand in another
+       order
+   * - route guides for detailed routing
+     - equal byte for byte
+   * - detailed routing, violations after each iteration
+     - 26,913, 3,188, 1,982, 77, 13, 12, 12, 0: the same
+   * - ECO stage report
+     - equal: the same two swaps, ``scan_out[5]`` at 307.6 ps after them
+   * - LEF abstract, both timing models, both netlists, views check reports
+     - equal byte for byte (and equal to the committed views, so ``rebuilt`` passed)
+   * - GDS
+     - the same 17,298,213 records; 190 differ, all of them the date stamps of the library and its structures
+   * - SPEF at SS and FF; the views' constraints
+     - equal except the date line of the SPEF and, in the FF constraints, the order of the same two derate lines
+   * - sign-off report
+     - every item and figure equal except paths, times and the ``record`` items, which run k did not have
+
+So detailed routing, the ECO stage, the final stage and the views repeat as well, not only the stages up to the
+third routing iteration that run k could show. Sign-off figures of run l (sign-off report; own checks for insertion):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run l
+   * - worst setup, functional mode
+     - +11.3 ps at SS (output path to ``wgt_data[82]``; +13.2 ps register to register), +109.1 ps at TT, +159.1 ps
+       at FF
+   * - worst setup, shift mode
+     - +892.9 ps at SS, +909.2 ps at TT, +917.7 ps at FF
+   * - worst hold, both modes
+     - +42.6 ps at SS, +22.1 ps at TT, +9.7 ps at FF (into the write data of bank 0)
+   * - clock slew at TT (kit bar 60 ps)
+     - 24.1 ps, 14,636 pins
+   * - port registers from the mean arrival (bar 47.05 ps)
+     - 29.8 ps at SS, 24.0 ps at TT, 21.0 ps at FF (577 registers of ``clk``); ``fabric_clk`` 11.4 ps at SS
+   * - clk insertion, latest register (own bar 600 ps)
+     - 571.4 ps at SS (mean 526.9 ps, earliest 358.4 ps), 348.8 ps at FF (mean 321.0 ps)
+   * - hold buffers
+     - 10,806 in the tree stage's repair, 761 in hold mending, 480 in global routing's repair (step logs equal to run
+       k's)
+   * - slew at SS
+     - worst 297.1 ps (limit 320 ps), after the ECO stage's two swaps
+   * - placed cells, cell area
+     - 132,458, 16,784 um2 (115,279 logic cells); SLVT share 22.0%, flops behind gates 99.9%
+   * - die
+     - 51,054 um2 (265.572 x 192.24 um)
+   * - power at TT (own check; SRAM part an estimate)
+     - full load 28.80 mW; idle 2.9%, partial load 20.0% of it
+   * - static IR drop (estimate)
+     - 1.67% on VSS (11.7 mV), 1.06% on VDD
+   * - routing
+     - 0 router violations, 1,213,312 vias, 684,581 um of wire; DRC and LVS pass
+
+Its stages took (from the step logs and the times of the files each stage wrote; elapsed time and peak resident
+memory):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - peak memory
+     - threads
+   * - synthesis
+     - 2 min 42 s
+     - 1.0 GB
+     - 8
+   * - floorplan, macros, taps, grid
+     - 1 min 33 s
+     - 1.3 GB
+     - 8
+   * - global placement, resizing, detailed placement
+     - 14 min 22 s
+     - 2.4 GB
+     - 8
+   * - placement check and report
+     - 3 min
+     -
+     - 8
+   * - clock tree with its repair
+     - 13 min 42 s
+     - 3.1 GB
+     - 6
+   * - hold mending and the TT clock report
+     - 6 min 5 s
+     -
+     - 4, 8
+   * - global routing with repair
+     - 20 min 44 s
+     - 4.5 GB
+     - 8
+   * - detailed routing
+     - 1 h 4 min 42 s
+     - 44.2 GB
+     - 12
+   * - fill cells and the ECO stage
+     - 2 min 50 s
+     -
+     - 8
+   * - fill, extraction, reports, GDS
+     - 5 min 27 s
+     - 4.8 GB
+     - 8
+   * - hand-off views and their check
+     - 3 min 13 s
+     -
+     - 3 sessions of 8
+   * - sign-off run, beside the own checks
+     - 30 min 31 s
+     -
+     - 8
+   * - own checks, beside the views and sign-off
+     - 42 min 23 s
+     -
+     - 8
+
+The GDS came 2 h 15 min after the empty folder, and the whole ``make signoff`` took 2 h 57 min 42 s (19:05:04 to
+22:02:46 by the machine's clock). Detailed routing took 16 minutes less than in run k with the same thread count and
+the same result; what made run k's slower was not looked into. The layout is run k's (runs/route_k.png), since the GDS
+differs only in its date stamps.

@@ -17,11 +17,11 @@ g's; with run h's views committed (3ff87b2), `signoff run signoff/yawl_srsce.tom
 ended SIGNOFF PASS (30 checks passed; frozen, antenna, levels and faults not applicable). Every sign-off check in
 both modes at SS, TT and FF passes, DRC and LVS among them, the own checks pass, and the pending list is empty.
 
-The last full run, run k (runs/rebuild_k.rst), rebuilt the block from a clean checkout with the flow that now
-repeats, needed a new ECO stage for one net over the slew limit, and with it ended SIGNOFF PASS (29 checks passed,
-the own checks too) on its databases, whose views are now the committed ones. It was built by two invocations of
-`make signoff` in one build folder, the second from the routed database on; a single clean `make signoff` of the
-current flow has not been run.
+**The last full run, run l, is one `make signoff` from a clean checkout of commit 193e5ba into an empty build
+folder, and ended SIGNOFF PASS** (30 checks passed, `record` among them; frozen, antenna, levels and faults not
+applicable) with every own check passing, in 2 h 58 min (runs/rebuild_k.rst). It reproduced run k, the run that led
+to the flow's ECO stage: the same route guides, the same routing violations in every iteration, the same two
+threshold-voltage swaps, and views equal byte for byte to the committed ones.
 
 Release 1.0 is commit 3ff87b2: the design, constraints, flow and sign-off configuration of f086ef5, from which run h
 was built, with run h's committed views. Between the two, only tests, a run record, the views and the
@@ -29,24 +29,25 @@ placement-check guard of `flow/Makefile` changed. RTL is frozen at 89283ce (runs
 
 ## Targets and results
 
-All figures are from run h, release 1.0 (built from commit f086ef5, runs/release_1.0.rst), at `MAC_LANES` = 1.
+All figures are from run l, the last full run (one `make signoff` from a clean checkout of commit 193e5ba,
+runs/rebuild_k.rst), at `MAC_LANES` = 1. Release 1.0's figures (run h) are in runs/release_1.0.rst.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | 64-PRB symbol, full load, to finished weights | at most 75,000 cycles (82,000 at one lane) | 55,823 cycles | bench `test=workload`, sign-off |
 | 256-PRB symbol | within the 500 us slot | about 151,900 cycles (143 us) | bench `test=prb256`, sign-off |
 | wake, first SRS beat offered to its acceptance | at most 4 cycles | 3 cycles | bench `test=workload`, sign-off |
-| setup with OCV | met at every corner | +12.4 ps at SS, +125.8 ps at TT, +181.9 ps at FF (functional mode; output paths at TT and FF); shift mode +892.7 ps | sign-off |
-| hold | met at every corner | +9.0 ps at FF, +24.8 ps at TT, +43.1 ps at SS, both modes | sign-off |
-| clock slew at TT | at most 60 ps (kit) | 23.8 ps | sign-off |
-| port registers from the mean clock arrival | within 47.05 ps at every corner | 31.6 ps at SS, 25.2 ps at TT, 21.7 ps at FF (577 registers) | sign-off |
-| SLVT share of cells | at most 25% | 21.9% of the routed cells | `scripts/cell_targets.py` |
+| setup with OCV | met at every corner | +11.3 ps at SS, +109.1 ps at TT, +159.1 ps at FF (functional mode; output paths at each corner, +13.2 ps register to register at SS); shift mode +892.9 ps | sign-off |
+| hold | met at every corner | +9.7 ps at FF, +22.1 ps at TT, +42.6 ps at SS, both modes | sign-off |
+| clock slew at TT | at most 60 ps (kit) | 24.1 ps | sign-off |
+| port registers from the mean clock arrival | within 47.05 ps at every corner | 29.8 ps at SS, 24.0 ps at TT, 21.0 ps at FF (577 registers) | sign-off |
+| SLVT share of cells | at most 25% | 22.0% of the routed cells | `scripts/cell_targets.py` |
 | flops behind clock gates | at least 92% | 99.9% of the routed flops | `scripts/cell_targets.py` |
 | idle standard-cell power | at most 12% of full load | 2.9% (0.78 of 28.80 mW; routed, extracted; SRAM power is an estimate) | `tests/power/run.sh` |
 | partial-load power | at most 40% of full load | 20.0% of 28.80 mW (as above) | `tests/power/run.sh` |
 | static IR drop per rail | at most 2% | 1.67% on VSS (11.7 mV), 1.06% on VDD (estimates: SRAM power from typical-only views) | sign-off `ir` |
 | die area | at most 51,054 um2 | 51,054 um2 (265.572 x 192.24 um) | sign-off `goals` |
-| cells | about 50,000 placed (estimate) | 132,497 placed (132,479 without taps and fill; 115,279 logic cells), at `MAC_LANES` = 1 | sign-off `size` |
+| cells | about 50,000 placed (estimate) | 132,458 placed (115,279 logic cells), at `MAC_LANES` = 1 | sign-off `size` |
 
 SRAM delays and power rest on the typical-only macro views, so every figure that includes them (power, IR drop, the
 SRAM arcs of the timing models) is an estimate.
@@ -67,8 +68,9 @@ the placed database and constraints with one fault each (weight outputs without 
 port that does not exist, a bank pushed into its neighbour, a bank 6 nm off its pin tracks, a bank with its VDD pin
 unconnected) and the floorplan check must fail on a wrong layer setting and a moved pin. The flow runs beside the
 benches and the test command, and the checks on the placed database start as soon as it is written, so the flow sets
-the length of CI: 24.8 minutes (1,489 s) in the CI run of commit b563a1a, and 37 minutes at `JOBS=4` on a loaded
-machine at commit 990b484, 31 of them to the placed database. The same steps one after another took 50 minutes.
+the length of CI: 18.7 minutes (1,119 s) in the CI run of commit 193e5ba, 24.8 minutes (1,489 s) in that of commit
+b563a1a, and 37 minutes at `JOBS=4` on a loaded machine at commit 990b484, 31 of them to the placed database. The
+same steps one after another took 50 minutes.
 
 ## Building and sign-off
 
@@ -82,26 +84,26 @@ check in both modes. An own check that misses writes its figure into signoff/pen
 fails the target. `make release` does the same with sign-off's release bars (`--release`), where nothing may be
 open. `JOBS` sets the threads of the flow stages and own checks, and `SIGNOFF_JOBS` those of the sign-off run.
 
-The last full run, run k (runs/rebuild_k.rst), was `make signoff JOBS=8 SIGNOFF_JOBS=8 RECORD=--record` from a clean
-checkout of commit cd2d7c7 into an empty folder, on a machine with 15 cores and 47 GB. Its sign-off found one net
-over the slew limit at SS, which led to the ECO stage (commit 5dc63ed); the same command, given again in run k's
-build folder at that commit, ran the ECO stage on the routed database and everything after it. Its stages took:
+The last full run, run l (runs/rebuild_k.rst), was `make signoff JOBS=8 SIGNOFF_JOBS=8` from a clean checkout of
+commit 193e5ba into an empty folder, on a machine with 15 cores and 47 GB, in one invocation with nothing done by
+hand. Its stages took:
 
 | stage | time | peak memory | threads |
 | --- | --- | --- | --- |
-| synthesis to placement, with its check and report | 21 min | 2.4 GB | 8 |
-| clock tree with its repair | 12 min | 3.1 GB | 6 |
-| hold mending and the TT clock report | 5 min | | 4, 8 |
-| global routing with repair | 20 min (67 in run f) | 4.5 GB | 8 |
-| detailed routing | 1 h 21 min | 44.4 GB | 12 |
-| ECO stage (extraction and threshold-voltage swaps) | 3 min | | 8 |
-| fill, extraction, GDS | 7 min | 4.8 GB | 8 |
-| hand-off views and their check | 4.5 min | | 3 sessions of 8 |
-| own checks, beside the views and sign-off | 54 min | | 8 |
-| sign-off run | 39 min | | 8 |
+| synthesis to placement, with its check and report | 22 min | 2.4 GB | 8 |
+| clock tree with its repair | 14 min | 3.1 GB | 6 |
+| hold mending and the TT clock report | 6 min | | 4, 8 |
+| global routing with repair | 21 min (67 in run f) | 4.5 GB | 8 |
+| detailed routing | 1 h 5 min | 44.2 GB | 12 |
+| fill cells and the ECO stage (extraction and threshold-voltage swaps) | 3 min | | 8 |
+| fill, extraction, GDS | 5.5 min | 4.8 GB | 8 |
+| hand-off views and their check | 3 min | | 3 sessions of 8 |
+| own checks, beside the views and sign-off | 42 min | | 8 |
+| sign-off run | 31 min | | 8 |
 
-The flow from the empty folder to the GDS took about 2 h 28 min before the ECO stage was added; release 1.0 (run h)
-took 3 h 33 min on the earlier machine (runs/release_1.0.rst).
+The GDS came 2 h 15 min after the empty folder, and the whole command took 2 h 58 min. Run k, the run before it on
+the same machine, took 2 h 28 min to the GDS with the same results (its detailed routing took 1 h 21 min); release
+1.0 (run h) took 3 h 33 min on the earlier machine (runs/release_1.0.rst).
 
 The tree is pinned at 6 threads (`CTS_CORES`), hold mending at 4 (`MEND_CORES`) and detailed routing at 12
 (`ROUTE_CORES`), so that a rebuild repeats; at 14 threads detailed routing peaked at 46 GB of the machine's 48 in
@@ -120,15 +122,17 @@ typical-only macro views and is an estimate), netlists with and without physical
 constraints for the functional and the shift mode at each corner, and the GDS. `make views-check` loads them in
 OpenROAD and reads each mode's constraints against the netlist, and must fail on a constraint that names a missing pin.
 `make views-update` copies the LEF and the two timing models into `views/`, where they are committed, and sign-off
-compares them with the rebuilt ones (`rebuilt`). The committed views are run k's, after its ECO stage (runs/rebuild_k.rst);
+compares them with the rebuilt ones (`rebuilt`). The committed views are run k's, after its ECO stage, and run l
+rebuilt them byte for byte in one clean `make signoff` (runs/rebuild_k.rst);
 those of release 1.0 (run h) are in its commit 3ff87b2, with their files and sizes in runs/release_1.0.rst. The timing models give one clock-to-output time per output, the latest,
 so hold across the block's boundary must be timed flat from the netlist, SPEF and constraints (doc/integration.rst,
 where every open item of the views is listed).
 
 ## Closed and open
 
-Closed: every target of the table above, and sign-off of release 1.0 with the release bars; the pending list is
-empty.
+Closed: every target of the table above; sign-off of release 1.0 with the release bars; and SIGNOFF PASS in one
+`make signoff` from a clean checkout of the current flow (run l), which repeats run k to the byte in its views and
+its route guides. The pending list is empty.
 
 Open, none of them a sign-off item:
 
@@ -137,13 +141,9 @@ Open, none of them a sign-off item:
   boundary must be timed flat. The shift-mode constraints written with the views take other reference pins than
   sign-off's shift mode (doc/integration.rst, Sign-off status).
 - No SoC top has read the views, and the abstract was not compared with the GDS.
-- A clean rebuild of the current flow has not yet been shown to end SIGNOFF PASS in one `make signoff`. The cause of
-  the earlier non-repeating rebuilds is found and fixed (the tree stage took the port registers in the order of their
-  Tcl handles, i.e. memory addresses): run k, on a new machine, gave run j's figures through the tree, hold mending
-  and the first three iterations of detailed routing (runs/rebuild_k.rst). Run k then needed the ECO stage, which was
-  added to the flow and run in run k's build folder from its routed database on, so run k's final database comes from
-  two invocations of `make signoff`, not one; with it run k ended SIGNOFF PASS. The committed views are run k's. A
-  `make signoff` from a clean checkout of the current commit, which must reproduce them, has not been run.
+- Repeatability: runs k and l, on one machine, gave equal route guides and views; run j, on the earlier machine,
+  matched them through the third iteration of detailed routing, where a machine stop ended it. A rebuild with
+  another OpenROAD build or other thread counts was not tried, and need not give the same databases.
 
 ## Tools
 
