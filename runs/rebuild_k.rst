@@ -353,6 +353,50 @@ third routing iteration that run k could show. Sign-off figures of run l (sign-o
    * - routing
      - 0 router violations, 1,213,312 vias, 684,581 um of wire; DRC and LVS pass
 
+Worst paths per mode and corner, and the clock items at the port registers, as run l's sign-off report gives them
+(each line is a check item's name and text from the run's report.json):
+
+.. code-block:: text
+
+   slack setup/func/SS          0.013192 ns (at least 0), u_weight_engine/u_solver.ir[5]$_DFFE_PP_/QN to u_weight_engine/u_solver.u_program.word[14]$_DFF_P_/D
+   slack output_setup/func/SS   0.011293 ns (at least 0), u_weight_engine/u_output.read_entry$_SDFF_PP0_/QN to wgt_data[82]
+   slack hold/func/SS           0.042643 ns (at least 0), u_front/u_average.est_data[16]$_DFFE_PP_/QN to u_bank_array/u_bank0.u_macro/wd_in[16]
+   slack output_hold/func/SS    0.091943 ns (at least 0), u_regs/u_read_response.q[26]$_SDFF_PP0_/QN to axil_rdata[26]
+   slack setup/func/TT          0.17031 ns (at least 0), wgt_ready to u_weight_engine/u_output.stored[0]$_SDFF_PP0_/D
+   slack output_setup/func/TT   0.10906 ns (at least 0), u_weight_engine/u_output.read_entry$_SDFF_PP0_/QN to wgt_data[82]
+   slack hold/func/TT           0.022076 ns (at least 0), u_front/u_average.est_data[16]$_DFFE_PP_/QN to u_bank_array/u_bank0.u_macro/wd_in[16]
+   slack output_hold/func/TT    0.061958 ns (at least 0), u_regs/u_read_response.q[26]$_SDFF_PP0_/QN to axil_rdata[26]
+   slack setup/func/FF          0.24121 ns (at least 0), srs_tuser to u_srs_input/head_beat[11]$_DFFE_PP_/D
+   slack output_setup/func/FF   0.15907 ns (at least 0), u_weight_engine/u_output.read_entry$_SDFF_PP0_/QN to wgt_data[21]
+   slack hold/func/FF           0.009681 ns (at least 0), u_front/u_average.est_data[16]$_DFFE_PP_/QN to u_bank_array/u_bank0.u_macro/wd_in[16]
+   slack output_hold/func/FF    0.043798 ns (at least 0), u_regs/u_read_response.q[26]$_SDFF_PP0_/QN to axil_rdata[26]
+   slack setup/shift/SS         0.89286 ns (at least 0), rst_n to u_core_reset.sync_q1$_DFF_P_/D
+   slack output_setup/shift/SS  6.6618 ns (at least 0), u_front/u_average.sums_real[34]$_SDFFE_PP0P_/QN to scan_out[4]
+   slack hold/shift/SS          0.042643 ns (at least 0), u_front/u_average.est_data[16]$_DFFE_PP_/QN to u_bank_array/u_bank0.u_macro/wd_in[16]
+   slack output_hold/shift/SS   0.091943 ns (at least 0), u_regs/u_read_response.q[26]$_SDFF_PP0_/QN to axil_rdata[26]
+   slack setup/shift/TT         0.90918 ns (at least 0), rst_n to u_core_reset.sync_q1$_DFF_P_/D
+   slack output_setup/shift/TT  6.7295 ns (at least 0), u_front/u_average.sums_real[34]$_SDFFE_PP0P_/QN to scan_out[4]
+   slack hold/shift/TT          0.022076 ns (at least 0), u_front/u_average.est_data[16]$_DFFE_PP_/QN to u_bank_array/u_bank0.u_macro/wd_in[16]
+   slack output_hold/shift/TT   0.061958 ns (at least 0), u_regs/u_read_response.q[26]$_SDFF_PP0_/QN to axil_rdata[26]
+   slack setup/shift/FF         0.91768 ns (at least 0), rst_n to u_core_reset.sync_q1$_DFF_P_/D
+   slack output_setup/shift/FF  6.7678 ns (at least 0), u_front/u_average.sums_real[34]$_SDFFE_PP0P_/QN to scan_out[4]
+   slack hold/shift/FF          0.009681 ns (at least 0), u_front/u_average.est_data[16]$_DFFE_PP_/QN to u_bank_array/u_bank0.u_macro/wd_in[16]
+   slack output_hold/shift/FF   0.043798 ns (at least 0), u_regs/u_read_response.q[26]$_SDFF_PP0_/QN to axil_rdata[26]
+   clocks port_skew/func/SS/clk 0.029836 ns (at most 0.04705), u_weight_engine/u_output.stored[0]$_SDFF_PP0_/CLK at 0.5232, mean 0.4934; 0 of 577 port registers over
+   clocks port_skew/func/SS/fabric_clk 0.011434 ns (at most 0.0941), u_regs/irq_q$_SDFF_PP0_/CLK at 0.5358, mean 0.5244; 0 of 85 port registers over
+   clocks slew/func/TT          24.145 ps (at most 60), u_weight_engine/u_solver.slots[0].complex_slot.slot_im[17]$_DFF_P_/CLK; 0 of 14636 pins over
+   clocks port_skew/func/TT/clk 0.02402 ns (at most 0.04705), u_weight_engine/u_output.stored[0]$_SDFF_PP0_/CLK at 0.3945, mean 0.3705; 0 of 577 port registers over
+   clocks port_skew/func/TT/fabric_clk 0.0081921 ns (at most 0.0941), u_regs/irq_q$_SDFF_PP0_/CLK at 0.3956, mean 0.3874; 0 of 85 port registers over
+   clocks port_skew/func/FF/clk 0.021002 ns (at most 0.04705), u_weight_engine/u_output.stored[0]$_SDFF_PP0_/CLK at 0.3221, mean 0.3011; 0 of 577 port registers over
+   clocks port_skew/func/FF/fabric_clk 0.00625 ns (at most 0.0941), u_regs/irq_q$_SDFF_PP0_/CLK at 0.3131, mean 0.3068; 0 of 85 port registers over
+   clocks port_skew/shift/SS/clk 0.029836 ns (at most 0.5), u_weight_engine/u_output.stored[0]$_SDFF_PP0_/CLK at 0.5232, mean 0.4934; 0 of 577 port registers over
+   clocks port_skew/shift/SS/fabric_clk 0.011435 ns (at most 0.5), u_regs/irq_q$_SDFF_PP0_/CLK at 0.5358, mean 0.5244; 0 of 85 port registers over
+   clocks slew/shift/TT         24.145 ps (at most 60), u_weight_engine/u_solver.slots[0].complex_slot.slot_im[17]$_DFF_P_/CLK; 0 of 14636 pins over
+   clocks port_skew/shift/TT/clk 0.02402 ns (at most 0.5), u_weight_engine/u_output.stored[0]$_SDFF_PP0_/CLK at 0.3945, mean 0.3705; 0 of 577 port registers over
+   clocks port_skew/shift/TT/fabric_clk 0.0081926 ns (at most 0.5), u_regs/irq_q$_SDFF_PP0_/CLK at 0.3956, mean 0.3874; 0 of 85 port registers over
+   clocks port_skew/shift/FF/clk 0.021002 ns (at most 0.5), u_weight_engine/u_output.stored[0]$_SDFF_PP0_/CLK at 0.3221, mean 0.3011; 0 of 577 port registers over
+   clocks port_skew/shift/FF/fabric_clk 0.0062503 ns (at most 0.5), u_regs/irq_q$_SDFF_PP0_/CLK at 0.3131, mean 0.3068; 0 of 85 port registers over
+
 Its stages took (from the step logs and the times of the files each stage wrote; elapsed time and peak resident
 memory):
 
