@@ -61,6 +61,7 @@ module srsce_sequencer (
   input  wire         st6_timeout_hit,
   output reg          weight_start,
   output wire         weight_active,
+  output wire         weight_open_next,        // next value of the weight phase without a unit clear
   input  wire         weight_done,
   input  wire         last_weight_taken,       // last beat of the job accepted at the port
   output wire         unit_clear,
@@ -232,6 +233,29 @@ module srsce_sequencer (
       clear_second_q <= clear_first_q;
     end
   end
+
+  // NEXT WEIGHT PHASE
+  // The weight stream's valid register is loaded from the next phase and clear state, so that the port comes
+  // straight from a register. The order of the conditions follows the phase update above.
+  reg weights_next;
+
+  always @(*) begin
+    weights_next = weights_q;
+    if (front_finished & (st6_sections == 8'd0)) begin
+      weights_next = 1'b1;
+    end
+    if (st6_finished) begin
+      weights_next = 1'b1;
+    end
+    if (weights_finished) begin
+      weights_next = 1'b0;
+    end
+    if (rst | do_abort) begin
+      weights_next = 1'b0;
+    end
+  end
+
+  assign weight_open_next = weights_next & ~clear_first_q;
 
   assign unit_clear = clear_first_q | clear_second_q;
   assign front_enable = estimate_q | front_tail_q;

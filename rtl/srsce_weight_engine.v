@@ -6,6 +6,7 @@ module srsce_weight_engine #(
   input  wire          rst,
   input  wire          scan_en,
   input  wire          active,
+  input  wire          open_next,         // weight phase without a unit clear, at the next edge
   input  wire          start,
   input  wire [8:0]    prb_count,
   input  wire [5:0]    antennas,
@@ -232,7 +233,7 @@ module srsce_weight_engine #(
     .clk           (output_clk),
     .rst           (rst),
     .start         (start),
-    .active        (active),
+    .open_next     (open_next),
     .prb_count     (prb_count),
     .antennas      (antennas),
     .beat_write    (beat_valid & ~stall),

@@ -5,7 +5,7 @@ module srsce_weight_out #(
   input  wire                    clk,
   input  wire                    rst,
   input  wire                    start,
-  input  wire                    active,
+  input  wire                    open_next,       // weight phase without a unit clear, at the next edge
   input  wire [8:0]              prb_count,
   input  wire [5:0]              antennas,
 
@@ -87,26 +87,20 @@ module srsce_weight_out #(
   assign beat_full = full;
 
   // OUTPUT SLICE
-  // Two entries are filled and emptied in turn. A beat is taken only into a free entry, as seen at the last
-  // edge, so wgt_ready reaches the entry count, the read pointer and done, and none of the data flops.
+  // The head entry drives the ports and the tail entry holds a second beat. A beat is taken only while fewer
+  // than two are stored, as seen at the last edge.
   reg  [5:0]   count_antennas;
   reg  [6:0]   count_subbands;
   wire [6:0]   subbands = prb_count[8:2];
   wire         final_beat = (count_antennas == antennas - 6'd1) & (count_subbands == subbands - 7'd1);
-  reg          write_entry;
-  reg          read_entry;
-  wire         accept = wgt_valid & wgt_ready;
+  reg          valid_q;
+  wire         accept = valid_q & wgt_ready;
+  wire [1:0]   stored_next = (rst | start) ? 2'd0 : stored + {1'b0, take} - {1'b0, accept};
 
+  // The valid register follows the count and the phase that the port was qualified by
   always @(posedge clk) begin
-    if (rst | start) begin
-      stored <= 2'd0;
-      write_entry <= 1'b0;
-      read_entry <= 1'b0;
-    end else begin
-      stored <= stored + {1'b0, take} - {1'b0, accept};
-      write_entry <= write_entry ^ take;
-      read_entry <= read_entry ^ accept;
-    end
+    stored <= stored_next;
+    valid_q <= (stored_next != 2'd0) & open_next;
   end
 
   always @(posedge clk) begin
@@ -143,29 +137,27 @@ module srsce_weight_out #(
   end
 
   // entry: last [143], antenna [142:138], subband [137:132], exponent [131:128], data [127:0]
-  reg  [143:0] entry_0;
-  reg  [143:0] entry_1;
+  reg  [143:0] head;
+  reg  [143:0] tail;
   wire [143:0] picked = {final_beat, pick_antenna, pick_subband, pick_exponent, pick_data};
 
   always @(posedge clk) begin
-    if (take & ~write_entry) begin
-      entry_0 <= picked;
+    if (take & ((stored == 2'd0) | ((stored == 2'd1) & accept))) begin
+      head <= picked;
+    end else if (accept & (stored == 2'd2)) begin
+      head <= tail;
     end
-    if (take & write_entry) begin
-      entry_1 <= picked;
+    if (take & (stored == 2'd1) & ~accept) begin
+      tail <= picked;
     end
   end
-
-  wire [143:0] head = read_entry ? entry_1 : entry_0;
 
   assign wgt_data = head[127:0];
   assign wgt_exponent = head[131:128];
   assign wgt_subband = head[137:132];
   assign wgt_antenna = head[142:138];
   assign wgt_last = head[143];
-
-  // An aborted job leaves its last beats behind a stopped clock, so valid is also qualified by the phase.
-  assign wgt_valid = (stored != 2'd0) & active;
+  assign wgt_valid = valid_q;
 
   always @(posedge clk) begin
     if (rst | start) begin

@@ -227,6 +227,7 @@ module yawl_srsce #(
   wire st6_timeout_hit;
   wire weight_start;
   wire weight_active;
+  wire weight_open_next;
   wire weight_done;
   wire unit_clear;
   wire front_enable;
@@ -285,6 +286,7 @@ module yawl_srsce #(
     .st6_timeout_hit    (st6_timeout_hit),
     .weight_start       (weight_start),
     .weight_active      (weight_active),
+    .weight_open_next   (weight_open_next),
     .weight_done        (weight_done),
     .last_weight_taken  (wgt_valid & wgt_ready & wgt_last),
     .unit_clear         (unit_clear),
@@ -456,8 +458,9 @@ module yawl_srsce #(
   );
 
   // WEIGHT ENGINE
+  // The unit's valid register already carries the phase and the unit clear. Only the core reset is applied
+  // here, because its next value would come from the synchronizer's first stage.
   wire wgt_valid_unit;
-  wire wgt_open = weight_active & ~unit_rst;
 
   srsce_weight_engine #(
     .MAC_LANES (MAC_LANES)
@@ -466,6 +469,7 @@ module yawl_srsce #(
     .rst            (unit_rst),
     .scan_en        (scan_en),
     .active         (weight_active),
+    .open_next      (weight_open_next),
     .start          (weight_start),
     .prb_count      (prb_count),
     .antennas       (antennas),
@@ -475,7 +479,7 @@ module yawl_srsce #(
     .bank_address   (lane_address),
     .bank_read_data (bank_read_data),
     .wgt_valid      (wgt_valid_unit),
-    .wgt_ready      (wgt_ready & wgt_open),
+    .wgt_ready      (wgt_ready & ~core_rst),
     .wgt_data       (wgt_data),
     .wgt_exponent   (wgt_exponent),
     .wgt_subband    (wgt_subband),
@@ -484,6 +488,6 @@ module yawl_srsce #(
     .done           (weight_done)
   );
 
-  assign wgt_valid = wgt_valid_unit & wgt_open;
+  assign wgt_valid = wgt_valid_unit & ~core_rst;
 
 endmodule

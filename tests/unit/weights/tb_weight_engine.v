@@ -8,6 +8,7 @@ module tb_weight_engine;
   reg          clk = 1'b0;
   reg          rst = 1'b1;
   reg          active = 1'b0;
+  reg          open_next = 1'b0;          // phase at the next edge, as the sequencer gives it
   reg          start = 1'b0;
   reg  [8:0]   prb_count;
   reg  [5:0]   antennas;
@@ -59,6 +60,7 @@ module tb_weight_engine;
     .rst            (rst),
     .scan_en        (1'b0),
     .active         (active),
+    .open_next      (open_next),
     .start          (start),
     .prb_count      (prb_count),
     .antennas       (antennas),
@@ -131,6 +133,8 @@ module tb_weight_engine;
     repeat (3) @(posedge clk);
 
     // weights phase
+    open_next <= 1'b1;
+    @(posedge clk);
     start <= 1'b1;
     active <= 1'b1;
     @(posedge clk);
@@ -140,6 +144,8 @@ module tb_weight_engine;
       @(posedge clk);
       cycles = cycles + 1;
     end
+    open_next <= 1'b0;
+    @(posedge clk);
     active <= 1'b0;
     repeat (5) @(posedge clk);
 

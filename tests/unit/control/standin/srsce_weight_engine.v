@@ -6,6 +6,7 @@ module srsce_weight_engine #(
   input  wire          rst,
   input  wire          scan_en,
   input  wire          active,
+  input  wire          open_next,
   input  wire          start,
   input  wire [8:0]    prb_count,
   input  wire [5:0]    antennas,
@@ -14,7 +15,7 @@ module srsce_weight_engine #(
   output wire [7:0]    bank_read,
   output wire [63:0]   bank_address,
   input  wire [1023:0] bank_read_data,
-  output reg           wgt_valid,
+  output wire          wgt_valid,
   input  wire          wgt_ready,
   output wire [127:0]  wgt_data,
   output wire [3:0]    wgt_exponent,
@@ -25,6 +26,15 @@ module srsce_weight_engine #(
 );
 
   reg [7:0] lead_in;
+  reg       beat_valid;
+  reg       open_q;
+
+  // As in the real unit, the port's valid carries the phase and the unit clear through a register
+  always @(posedge clk) begin
+    open_q <= open_next;
+  end
+
+  assign wgt_valid = beat_valid & open_q;
 
   assign bank_read = 8'd0;
   assign bank_address = 64'd0;
@@ -35,7 +45,7 @@ module srsce_weight_engine #(
   always @(posedge clk) begin
     done <= ~rst & wgt_valid & wgt_ready & wgt_last;
     if (rst) begin
-      wgt_valid <= 1'b0;
+      beat_valid <= 1'b0;
       wgt_subband <= 6'd0;
       wgt_antenna <= 5'd0;
       lead_in <= 8'd0;
@@ -47,11 +57,11 @@ module srsce_weight_engine #(
       end
       if (lead_in != 8'd0) begin
         lead_in <= lead_in - 8'd1;
-        if (lead_in == 8'd1) wgt_valid <= 1'b1;
+        if (lead_in == 8'd1) beat_valid <= 1'b1;
       end
       if (wgt_valid & wgt_ready) begin
         if (wgt_last) begin
-          wgt_valid <= 1'b0;
+          beat_valid <= 1'b0;
         end else if ({1'b0, wgt_antenna} == antennas - 6'd1) begin
           wgt_antenna <= 5'd0;
           wgt_subband <= wgt_subband + 6'd1;
