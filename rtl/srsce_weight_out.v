@@ -141,14 +141,14 @@ module srsce_weight_out #(
   reg  [143:0] tail;
   wire [143:0] picked = {final_beat, pick_antenna, pick_subband, pick_exponent, pick_data};
 
+  // Every beat taken is also written to the tail, so that the head's source is chosen by the count alone and
+  // wgt_ready reaches only the head's load enable, which is its shortest path from the port.
   always @(posedge clk) begin
-    if (take & ((stored == 2'd0) | ((stored == 2'd1) & accept))) begin
-      head <= picked;
-    end else if (accept & (stored == 2'd2)) begin
-      head <= tail;
-    end
-    if (take & (stored == 2'd1) & ~accept) begin
+    if (take) begin
       tail <= picked;
+    end
+    if (accept | (take & (stored == 2'd0))) begin
+      head <= stored[1] ? tail : picked;
     end
   end
 
