@@ -631,13 +631,83 @@ puts "port buffers added: $port_buffers"
 global_connect
 detailed_placement
 
+# PORT REGISTER GATES
+# A clock gate whose port registers see the edge, on average, more than balance_limit after the mean of all
+# registers has its clock pin moved up the tree, through buffers only, one level a step, for as long as a step brings
+# their mean nearer the mean of all registers. In run m the weight output's gate fed the head register, which drives
+# the weight ports, 71 ps after the mean at the slow corner: the tree builder had balanced that gate's branch against
+# the deepest unit gates with a chain of delay buffers. A bypassed buffer left without a load is removed.
+set balance_limit 20.0
+estimate_parasitics -placement
+set gate_ports [dict create]
+foreach pin [port_register_pins clk] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[input_of [$driver getInst]] getNet]
+      continue
+    }
+    if {[string match ICG* $master]} {
+      dict lappend gate_ports [[$driver getInst] getName] $pin
+    }
+    break
+  }
+}
+foreach gate_name [lsort [dict keys $gate_ports]] {
+  set pins [dict get $gate_ports $gate_name]
+  set gate_clock [clock_pin [$block findInst $gate_name]]
+  set offset [expr {[mean_latency $pins] - [mean_latency [clock_registers clk]]}]
+  set first $offset
+  set bypassed {}
+  while {$offset > $balance_limit} {
+    set driver [driver_of [$gate_clock getNet]]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set below [$gate_clock getNet]
+    $gate_clock disconnect
+    $gate_clock connect [[input_of [$driver getInst]] getNet]
+    estimate_parasitics -placement
+    set now [expr {[mean_latency $pins] - [mean_latency [clock_registers clk]]}]
+    if {abs($now) >= abs($offset)} {
+      $gate_clock disconnect
+      $gate_clock connect $below
+      estimate_parasitics -placement
+      break
+    }
+    lappend bypassed [$driver getInst]
+    set offset $now
+  }
+  foreach buffer $bypassed {
+    set out_net ""
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set out_net [$iterm getNet]
+      }
+    }
+    if {$out_net ne "" && $out_net ne "NULL" && [llength [$out_net getITerms]] == 1} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out_net
+    }
+  }
+  if {[llength $bypassed] || $first > $balance_limit} {
+    estimate_parasitics -placement
+    puts [format "%s: %d port registers %.1f ps from the mean, clock pin moved up %d levels, now %.1f ps" \
+      $gate_name [llength $pins] $first [llength $bypassed] $offset]
+  }
+}
+
 # PORT REGISTERS
 # A port register that sees the edge more than balance_limit after the mean of all registers is hung one level up
 # its own gate's tree, onto the input net of its leaf buffer, where that net passes within reach_limit. In run f
 # three weight output registers sat behind a split buffer whose leaf buffer stood 19 um away, and sign-off put
 # them 58.7 ps after the mean at SS (limit 47 ps). A moved register loads the upper net and delays every register
 # below it, so an upper net takes one register a round, and a round that widens the spread is undone whole.
-set balance_limit 20.0
 set reach_limit 25.0
 estimate_parasitics -placement
 set all_mean [mean_latency [clock_registers clk]]
