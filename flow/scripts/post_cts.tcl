@@ -634,10 +634,12 @@ detailed_placement
 # PORT REGISTER GATES
 # A clock gate whose port registers see the edge, on average, more than balance_limit after the mean of all
 # registers has its clock pin moved up the tree, through buffers only, one level a step, for as long as a step brings
-# their mean nearer the mean of all registers. In run m the weight output's gate fed the head register, which drives
+# their mean at least gain_limit nearer the mean of all registers. A gate that feeds most of the tree, such as the
+# root gate, moves the mean with its own registers and gains nothing, and its enable would only lose time. In run m the weight output's gate fed the head register, which drives
 # the weight ports, 71 ps after the mean at the slow corner: the tree builder had balanced that gate's branch against
 # the deepest unit gates with a chain of delay buffers. A bypassed buffer left without a load is removed.
 set balance_limit 20.0
+set gain_limit 5.0
 estimate_parasitics -placement
 set gate_ports [dict create]
 foreach pin [port_register_pins clk] {
@@ -674,7 +676,7 @@ foreach gate_name [lsort [dict keys $gate_ports]] {
     $gate_clock connect [[input_of [$driver getInst]] getNet]
     estimate_parasitics -placement
     set now [expr {[mean_latency $pins] - [mean_latency [clock_registers clk]]}]
-    if {abs($now) >= abs($offset)} {
+    if {abs($now) > abs($offset) - $gain_limit} {
       $gate_clock disconnect
       $gate_clock connect $below
       estimate_parasitics -placement
