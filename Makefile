@@ -55,7 +55,8 @@ check-faults: $(PLACED_DB)
 
 # HAND-OFF VIEWS
 # Abstract, timing models, netlists, GDS, SPEF and constraints of the routed database in VIEWS_RESULTS, written to
-# VIEWS_OUT. The check's second call must fail, because its constraints name a pin that the netlist lacks.
+# VIEWS_OUT. The check's second call must fail, because its constraints name a pin that the netlist lacks. The
+# abstract is then compared with the GDS, and the comparison must fail on a copy with scan_out[0] moved by 0.096 um.
 # views-update copies the abstract and the timing models into views/ for commit.
 VIEWS_RESULTS ?= build/flow/results/asap7/yawl_srsce/base
 VIEWS_OUT ?= build/views
@@ -69,6 +70,13 @@ views-check:
 	! $(MAKE) -C flow views-check VIEWS_DIR=$(abspath $(VIEWS_OUT)) NUM_CORES=$(JOBS) VIEWS_CHECK_NAME=views_check_bad \
 	  VIEWS_SDC_FILES=$(abspath tests/cases/views_unmatched_pin.sdc) > /dev/null 2>&1
 	grep -q '^FAIL  views_unmatched_pin.sdc' $(VIEWS_OUT)/views_check_bad.rpt
+	$(MAKE) -C flow views-abstract-check VIEWS_DIR=$(abspath $(VIEWS_OUT))
+	awk '/^  PIN scan_out\[0\]$$/ { pin = 1 } pin && /^ *RECT/ { $$2 += 0.096; $$4 += 0.096; pin = 0 } 1' \
+	  $(VIEWS_OUT)/yawl_srsce.lef > $(VIEWS_OUT)/yawl_srsce_moved_pin.lef
+	! cmp -s $(VIEWS_OUT)/yawl_srsce.lef $(VIEWS_OUT)/yawl_srsce_moved_pin.lef
+	! $(MAKE) -C flow views-abstract-check VIEWS_DIR=$(abspath $(VIEWS_OUT)) VIEWS_ABSTRACT_NAME=abstract_check_bad \
+	  VIEWS_LEF=$(abspath $(VIEWS_OUT))/yawl_srsce_moved_pin.lef > /dev/null 2>&1
+	grep -q '^FAIL  pin scan_out\[0\]' $(VIEWS_OUT)/abstract_check_bad.rpt
 
 views-update:
 	for view in $(VIEWS_COMMITTED); do cp $(VIEWS_OUT)/$$view views/$$view || exit 1; done

@@ -158,3 +158,45 @@ Second review
      - medium
      - Only the active UEs' submatrix is inverted, and absent entries are zero and left out of the exponent.
      - weight engine unit bench with 1 to 3 UEs; bench runs ``test=partial`` and ``test=prb256``
+
+Review of the registered weight outputs
+---------------------------------------
+
+The change that drives the weight stream's ports from registers (a head and a tail register in place of the
+two-entry ring and its read multiplexer, and a valid register loaded from the next count and the next phase) was
+reviewed before its RTL against the requirements, the interface specification and the plan. The review worked every
+case by hand and ran a cycle model of the ring and of the change side by side over 3,000 random runs of 4,000 cycles
+with resets, aborts, clock stops and random ``wgt_ready``, in which ``wgt_valid`` matched in every cycle and the
+payload in every cycle with ``wgt_valid`` high. It also placed small sketches of both at SS to compare their paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - As first drawn, ``wgt_ready`` reached the load enables of both registers through the accept decode, three
+       144-load selects in all. In the sketch this input path became the weight stream's worst, 78 ps worse than the
+       multiplexer's output path, which has only +11.3 ps in the block (run l).
+     - high
+     - Every beat taken is also written to the tail, and the head's source is chosen by the count register alone,
+       so ``wgt_ready`` reaches only the head's load enable.
+     - WORST_PATH_W1
+   * - W2
+     - The change text placed the sequencer on the ungated clock. It is on the root clock, as are the count and the
+       valid register, so the valid register cannot go stale while the root clock is stopped.
+     - low
+     - The valid register stays on the weight output's clock, whose gate enable holds the phase while a beat is
+       stored or offered.
+     - bench (unchanged) passes on the changed RTL, all 15 runs, ``test=core_reset`` and the abort runs among them
+   * - W3
+     - The specification did not say what the payload ports show while ``wgt_valid`` is low, and the change alters
+       it (after the last beat the head keeps that beat).
+     - low
+     - The interface specification defines the payload only while ``wgt_valid`` is high.
+     - the bench compares the payload only on accepted beats; the review's cycle model
+

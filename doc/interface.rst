@@ -136,6 +136,49 @@ Ports
 Every ready and valid output is low while the logic behind it is in reset. All ports are timed to their clock at the
 budgets of the specification (SRS 376 ps, section type 6 470 ps, weights 424 ps, AXI4-Lite and ``irq`` 940 ps).
 
+Output drivers
+~~~~~~~~~~~~~~
+
+Outputs are driven from registers, so that a top sees one clock-to-output time per port and little spread between
+its earliest and latest arrival. The library's flops have only an inverted output, so a register reaches its port
+through one inverter, and the flow adds buffers. Where a port is the AND of a register and the inverted
+synchronized reset of its domain, the gate stays: the reset's next value would come from the synchronizer's first
+stage, which must feed only its second stage, and folding the reset into the register would lower the port one cycle
+after the reset instead of with it. ``scripts/port_drivers.py`` lists every output with its driver from a database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - driver
+     - reason for any gate
+   * - ``wgt_data``, ``wgt_exponent``, ``wgt_subband``, ``wgt_antenna``, ``wgt_last``
+     - the head register of the weight output
+     -
+   * - ``wgt_valid``
+     - valid register AND NOT core reset
+     - reset
+   * - ``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready``, ``axil_rvalid``
+     - state register AND NOT fabric reset
+     - reset
+   * - ``axil_bresp``, ``axil_rdata``, ``axil_rresp``, ``irq``
+     - register
+     -
+   * - ``srs_tready``
+     - input unit's ready register AND the power controller's root enable register AND NOT core reset
+     - reset, and the input unit is behind the root clock gate: its ready register holds while the root clock is
+       stopped, and the root enable register on the ungated clock lowers the port then
+   * - ``st6_tready``
+     - section type 6 unit's ready register AND its phase registers AND NOT unit reset
+     - reset, and the unit is behind its own clock gate, so its ready register holds while that gate is closed and
+       the phase registers lower the port then
+   * - ``scan_out``
+     - last flop of each scan chain
+     -
+
+The payload of the weight stream (``wgt_data``, ``wgt_exponent``, ``wgt_subband``, ``wgt_antenna`` and ``wgt_last``)
+is defined only while ``wgt_valid`` is high.
+
 SRS stream
 ----------
 

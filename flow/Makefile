@@ -13,7 +13,7 @@ RESULTS = $(WORK_HOME)/results/asap7/yawl_srsce/base
 REPORTS = $(WORK_HOME)/reports/asap7/yawl_srsce/base
 
 .PHONY: synth floorplan place check-place report-place cts report-cts grt route eco final check-final views views-check \
-        bumps clean
+        views-abstract-check bumps clean
 
 synth:
 	$(ORFS) synth
@@ -144,6 +144,20 @@ views-check:
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC_FILES='$(VIEWS_SDC_FILES)' VIEWS_CHECK_REPORT=$(VIEWS_DIR)/$(VIEWS_CHECK_NAME).rpt \
 	  $(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views_check.tcl RUN_LOG_NAME_STEM=$(VIEWS_CHECK_NAME)
 	grep -q '^VIEWS CHECK PASS' $(VIEWS_DIR)/$(VIEWS_CHECK_NAME).rpt
+
+# The abstract against the GDS: the outline, every pin's layer, shape and position, and obstructions over the whole
+# outline on every routing layer that the GDS uses. VIEWS_LEF and VIEWS_ABSTRACT_NAME name another abstract and
+# report, for the run that must fail.
+VIEWS_LEF ?= $(VIEWS_DIR)/yawl_srsce.lef
+VIEWS_ABSTRACT_NAME ?= abstract_check
+PYTHON_EXE ?= python3
+
+views-abstract-check:
+	rm -f $(VIEWS_DIR)/$(VIEWS_ABSTRACT_NAME).rpt
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/views_abstract_check.py $(VIEWS_LEF) $(VIEWS_DIR)/yawl_srsce.gds \
+	  --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --report $(VIEWS_DIR)/$(VIEWS_ABSTRACT_NAME).rpt
+	grep -q '^ABSTRACT CHECK PASS' $(VIEWS_DIR)/$(VIEWS_ABSTRACT_NAME).rpt
 
 # Supply feed points for sign-off's IR-drop check, from the grid of the floorplan.
 bumps:

@@ -45,7 +45,7 @@ First run
 
 .. code-block:: text
 
-   signoff 1.6d: yawl_srsce (block, asap7); logs in /var/cache/yawl_srsce/build/signoff/yawl_srsce
+   signoff 1.6d: yawl_srsce (block, asap7); logs in [build path cut]
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
@@ -100,7 +100,7 @@ the end of the first). It wrote runs/signoff.csv.
 
 .. code-block:: text
 
-   signoff 1.6d: yawl_srsce (block, asap7); logs in /var/cache/yawl_srsce/signoff_f2
+   signoff 1.6d: yawl_srsce (block, asap7); logs in [build path cut]
    N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed

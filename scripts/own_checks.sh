@@ -69,6 +69,22 @@ if openroad -python -exit scripts/cell_targets.py "$final_db" --slvt-max 1 --gat
   error "cell_targets: the run with limits out of reach passed"
 fi
 
+# OUTPUT DRIVERS
+# Every output port comes from a register through buffers and the register's own inverter, apart from the ports of
+# signoff/ports_behind_logic.txt. The run with an empty list must fail.
+openroad -python -exit scripts/port_drivers.py "$final_db" "$log_dir/port_drivers.csv" --require-registers \
+  --allow=signoff/ports_behind_logic.txt > "$log_dir/port_drivers.log" 2>&1
+if grep -q '^PORT DRIVERS PASS' "$log_dir/port_drivers.log"; then
+  passed port_drivers "$(grep '^output ports' "$log_dir/port_drivers.log")"
+elif grep -q '^PORT DRIVERS FAIL' "$log_dir/port_drivers.log"; then
+  missed port_drivers "$(grep -E '^(LOGIC|PORT|UNDRIVEN|TIE) ' "$log_dir/port_drivers.log" | paste -sd ';' -), run on $final_db"
+else
+  error "port_drivers: no verdict (see $log_dir/port_drivers.log)"
+fi
+if openroad -python -exit scripts/port_drivers.py "$final_db" --require-registers --allow=/dev/null > /dev/null 2>&1; then
+  error "port_drivers: the run with an empty list passed"
+fi
+
 # FOUR-STATE RESET RUN
 if sh tests/fourstate/run.sh > "$log_dir/fourstate.log" 2>&1; then
   passed fourstate_reset "$(tail -1 "$log_dir/fourstate.log")"

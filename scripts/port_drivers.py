@@ -2,9 +2,8 @@
 # inverters, and says whether that cell is a register. The library's flops have only an inverted output (QN),
 # so a register output reaches its port through one inverter, which the row counts. A port whose driver is not a register is reported as LOGIC.
 # Usage: openroad -python -exit scripts/port_drivers.py DATABASE [CSV] [--require-registers]
-# With --require-registers the script exits with status 1 if a port that is not listed in
-# doc/interface.rst's table of ports behind logic (given by --allow FILE, one port pattern per line) is
-# driven by logic.
+# With --require-registers the script exits with status 1 if a port driven by logic is not matched by a pattern of
+# the list given by --allow=FILE (one port pattern per line, # starts a comment).
 import fnmatch
 import sys
 
@@ -87,7 +86,8 @@ for bterm in sorted(block.getBTerms(), key=lambda b: b.getName()):
 allowed = []
 if allow_file:
     with open(allow_file) as handle:
-        allowed = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+        allowed = [line.split("#", 1)[0].strip() for line in handle]
+        allowed = [pattern for pattern in allowed if pattern]
 
 lines = ["port,kind,master,cell,buffers,inverters"]
 failures = 0
@@ -106,5 +106,9 @@ for port, kind, master, cell, buffers, inverters in rows:
     if kind != "REGISTER":
         print(f"{kind:8s} {port:20s} {master:24s} {cell} (buffers {buffers}, inverters {inverters})")
 if require:
+    if not rows:
+        print("PORT DRIVERS FAIL: no output port found")
+        sys.exit(1)
     print(f"ports behind logic not in the allowed list: {failures}")
+    print("PORT DRIVERS FAIL" if failures else "PORT DRIVERS PASS")
     sys.exit(1 if failures else 0)

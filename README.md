@@ -25,7 +25,8 @@ threshold-voltage swaps, and views equal byte for byte to the committed ones.
 
 Release 1.0 is commit 3ff87b2: the design, constraints, flow and sign-off configuration of f086ef5, from which run h
 was built, with run h's committed views. Between the two, only tests, a run record, the views and the
-placement-check guard of `flow/Makefile` changed. RTL is frozen at 89283ce (runs/README.rst).
+placement-check guard of `flow/Makefile` changed. Release 1.0 predates the fix of the tree stage's port-register
+order (525c933), which made rebuilds repeat, so a rebuild of 3ff87b2 is not shown to repeat run h. RTL is frozen at 89283ce (runs/README.rst).
 
 ## Targets and results
 
