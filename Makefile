@@ -55,8 +55,10 @@ check-faults: $(PLACED_DB)
 
 # HAND-OFF VIEWS
 # Abstract, timing models, netlists, GDS, SPEF and constraints of the routed database in VIEWS_RESULTS, written to
-# VIEWS_OUT. The check's second call must fail, because its constraints name a pin that the netlist lacks. The
-# abstract is then compared with the GDS, and the comparison must fail on a copy with scan_out[0] moved by 0.096 um.
+# VIEWS_OUT. The check's second call must fail, because its constraints name a pin that the netlist lacks. The timing
+# models are then held to flat timing at a top with two instances, and that check must fail on a copy of the SS model
+# with the setup constraints of wgt_ready made 30 ps smaller. Last, the abstract is compared with the GDS, and the
+# comparison must fail on a copy with scan_out[0] moved by 0.096 um.
 # views-update copies the abstract and the timing models into views/ for commit.
 VIEWS_RESULTS ?= build/flow/results/asap7/yawl_srsce/base
 VIEWS_OUT ?= build/views
@@ -70,6 +72,13 @@ views-check:
 	! $(MAKE) -C flow views-check VIEWS_DIR=$(abspath $(VIEWS_OUT)) NUM_CORES=$(JOBS) VIEWS_CHECK_NAME=views_check_bad \
 	  VIEWS_SDC_FILES=$(abspath tests/cases/views_unmatched_pin.sdc) > /dev/null 2>&1
 	grep -q '^FAIL  views_unmatched_pin.sdc' $(VIEWS_OUT)/views_check_bad.rpt
+	$(MAKE) -C flow views-correlate VIEWS_DIR=$(abspath $(VIEWS_OUT)) NUM_CORES=$(JOBS)
+	perl -0pe 's/(pin\("wgt_ready"\).*?setup_rising;.*?values\(")([-0-9.]+)(.*?values\(")([-0-9.]+)/$$1.($$2-30).$$3.($$4-30)/se' \
+	  $(VIEWS_OUT)/yawl_srsce_SS.lib > $(VIEWS_OUT)/correlate/yawl_srsce_SS_optimistic.lib
+	! cmp -s $(VIEWS_OUT)/yawl_srsce_SS.lib $(VIEWS_OUT)/correlate/yawl_srsce_SS_optimistic.lib
+	! $(MAKE) -C flow views-correlate-model-slow VIEWS_DIR=$(abspath $(VIEWS_OUT)) NUM_CORES=$(JOBS) \
+	  CORR_NAME=views_correlate_bad CORR_MODEL=$(abspath $(VIEWS_OUT))/correlate/yawl_srsce_SS_optimistic.lib > /dev/null 2>&1
+	grep -q '^FAIL  setup wgt_ready ' $(VIEWS_OUT)/correlate/views_correlate_bad_SS.rpt
 	$(MAKE) -C flow views-abstract-check VIEWS_DIR=$(abspath $(VIEWS_OUT))
 	awk '/^  PIN scan_out\[0\]$$/ { pin = 1 } pin && /^ *RECT/ { $$2 += 0.096; $$4 += 0.096; pin = 0 } 1' \
 	  $(VIEWS_OUT)/yawl_srsce.lef > $(VIEWS_OUT)/yawl_srsce_moved_pin.lef

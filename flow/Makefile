@@ -13,7 +13,7 @@ RESULTS = $(WORK_HOME)/results/asap7/yawl_srsce/base
 REPORTS = $(WORK_HOME)/reports/asap7/yawl_srsce/base
 
 .PHONY: synth floorplan place check-place report-place cts report-cts grt route eco final check-final views views-check \
-        views-abstract-check bumps clean
+        views-abstract-check views-correlate bumps clean
 
 synth:
 	$(ORFS) synth
@@ -144,6 +144,35 @@ views-check:
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC_FILES='$(VIEWS_SDC_FILES)' VIEWS_CHECK_REPORT=$(VIEWS_DIR)/$(VIEWS_CHECK_NAME).rpt \
 	  $(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views_check.tcl RUN_LOG_NAME_STEM=$(VIEWS_CHECK_NAME)
 	grep -q '^VIEWS CHECK PASS' $(VIEWS_DIR)/$(VIEWS_CHECK_NAME).rpt
+
+# The timing models against flat timing of the same paths, at a top with two instances of the block on the same clock
+# ports. The flat session of a corner writes the top, its constraints and its slacks into CORR_DIR, and the model
+# session compares them with the model's and fails when the model is optimistic by more than CORR_BAR_PS (derived in
+# doc/integration.rst). CORR_MODEL and CORR_NAME name another model and report, for the run that must fail. The check
+# runs in OpenSTA, because OpenROAD's hierarchical link is not complete and took no parasitics for the port nets.
+CORR_DIR ?= $(VIEWS_DIR)/correlate
+CORR_NAME ?= views_correlate
+CORR_MODEL ?=
+CORR_BAR_PS ?= 6
+CORR_ENV = VIEWS_DIR=$(VIEWS_DIR) CORR_DIR=$(CORR_DIR) CORR_NAME=$(CORR_NAME) CORR_MODEL=$(CORR_MODEL) \
+  CORR_BAR_PS=$(CORR_BAR_PS)
+corr_suffix = $(if $(filter slow,$(1)),SS,FF)
+
+views-correlate:
+	$(MAKE) -j 2 views-correlate-flat-slow views-correlate-flat-fast
+	$(MAKE) -k -j 2 views-correlate-model-slow views-correlate-model-fast
+
+views-correlate-flat-%:
+	rm -f $(CORR_DIR)/corr_flat_$(call corr_suffix,$*).txt
+	$(CORR_ENV) VIEWS_CORNER=$* CORR_SIDE=flat \
+	  $(VIEWS_ORFS) OPENROAD_EXE=$(shell command -v sta) run RUN_SCRIPT=$(CURDIR)/scripts/views_correlate.tcl RUN_LOG_NAME_STEM=views_correlate_flat_$*
+	test -s $(CORR_DIR)/corr_flat_$(call corr_suffix,$*).txt
+
+views-correlate-model-%:
+	rm -f $(CORR_DIR)/$(CORR_NAME)_$(call corr_suffix,$*).rpt
+	$(CORR_ENV) VIEWS_CORNER=$* CORR_SIDE=model \
+	  $(VIEWS_ORFS) OPENROAD_EXE=$(shell command -v sta) run RUN_SCRIPT=$(CURDIR)/scripts/views_correlate.tcl RUN_LOG_NAME_STEM=$(CORR_NAME)_$*
+	grep -q '^VIEWS CORRELATE PASS' $(CORR_DIR)/$(CORR_NAME)_$(call corr_suffix,$*).rpt
 
 # The abstract against the GDS: the outline, every pin's layer, shape and position, and obstructions over the whole
 # outline on every routing layer that the GDS uses. VIEWS_LEF and VIEWS_ABSTRACT_NAME name another abstract and
