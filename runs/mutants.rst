@@ -148,3 +148,15 @@ above 21, so the term is 0 with and without the mutant and no signal changes. Th
 stays a survivor. The eleven runs took 6.2 s together. The gate-level runs also run the pace check. With this bench,
 ``signoff run signoff/yawl_srsce.toml -j 4 --only gatesim`` on run g's synthesis and final netlists passed 22 of 22
 items (every run from three random starts and from all ones, 626 s).
+
+Registered weight outputs
+-------------------------
+
+On the RTL with the head and tail registers of the weight output (commit 98e4131), ``make test JOBS=6`` passed the
+bench (15 of 15), coverage and mutants. The draw caught 26 of 30 over all modules and 18 of 20 in control logic (one
+more proved equivalent, one set aside by rule). The survivors are the same as before: 1, 7, 10 and 16 over all
+modules, 96 and 103 in control logic. No survivor lies in the changed modules (weight output, sequencer, top). The
+first version of the change, in which ``wgt_ready`` also reached the tail's load enable (commit d2245de, stopped during
+synthesis), drew a different sample and caught 25 of 30 over all modules, below the bar of 26; its fifth survivor was not
+recorded before the folder was reused, and that version was replaced after the review for timing, not for the
+mutants.

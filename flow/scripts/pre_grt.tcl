@@ -10,3 +10,14 @@ set_global_routing_layer_adjustment M3 0.35
 # The constraints are read again, as committed, so that the repair after global routing times what sign-off times.
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
+
+# LONG WIRES
+# In run m the scan_out[2] net ran 205 um from its repeater to the pin and reached 406 ps of slew at SS after routing
+# (limit 320 ps), where the estimate had kept it inside the repair's 15% margin, and no threshold-voltage swap of its
+# driver could mend it. A wire longer than max_wire_length gets repeaters before global routing, so that no net
+# depends on the estimate of a long wire.
+set max_wire_length 100
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
