@@ -185,7 +185,9 @@ payload in every cycle with ``wgt_valid`` high. It also placed small sketches of
      - high
      - Every beat taken is also written to the tail, and the head's source is chosen by the count register alone,
        so ``wgt_ready`` reaches only the head's load enable.
-     - WORST_PATH_W1
+     - run m's sign-off (runs/run_m.rst): ``wgt_ready`` to the head register is the worst setup path at TT,
+       +165.2 ps; at SS the worst path, +14.1 ps, is a reset path, so it has at least that; the worst output path at
+       SS is ``st6_tready`` at +88.3 ps, where run l's was ``wgt_data[82]`` at +11.3 ps
    * - W2
      - The change text placed the sequencer on the ungated clock. It is on the root clock, as are the count and the
        valid register, so the valid register cannot go stale while the root clock is stopped.

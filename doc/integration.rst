@@ -39,7 +39,8 @@ Coordinates below are in um from the lower-left corner of the die, with the bloc
 
 ``make views`` builds the views from a routed results folder (``VIEWS_RESULTS``, by default the flow's own) into
 ``build/views`` (``VIEWS_OUT``). ``make views-check`` loads them in OpenROAD and reads each mode's constraints against
-the netlist, and ``make views-update`` copies the abstract and the two timing models into ``views/`` for commit.
+the netlist, holds the timing models to flat timing at a top with two instances, and compares the abstract with the
+GDS (both below). ``make views-update`` copies the abstract and the two timing models into ``views/`` for commit.
 ``make signoff`` builds the views ahead of sign-off, which compares the committed three with the built ones (Liberty
 figures within 1%).
 
@@ -74,17 +75,138 @@ figures within 1%).
 
 Notes on the views:
 
-- The abstract obstructs every layer from M1 to M9 over the whole block, so the SoC routes nothing across it. The
+- The abstract obstructs every layer from M1 to M9 over the whole outline, so the SoC routes nothing across it. The
   signal pins are on M4 and M5, and the supply pins are the block's M9 straps.
 - The SRAM macros have typical views only, so every arc of the timing models that passes through an SRAM is an
   estimate. The timing models cover the functional mode. The shift mode is timed flat, from the netlist, the SPEF and
   the shift-mode constraints.
-- Timing-model arcs count from the clock pins, so they include the block's clock insertion delay.
+- Timing-model arcs count from the clock pins, so they include the block's clock insertion delay. They carry
+  sign-off's derates, and each output has its latest and its earliest clock-to-output time (below).
 - Each timing model is written in an OpenROAD session of its own, with only its corner's cell libraries loaded. With
   both corners in one session, the FF model would take the SS clock-to-output times and hide hold misses at the top.
 - The ASAP7 extraction rules hold one process corner, so the SS and FF SPEF files are the same extraction.
 - The standalone constraints are written back from the timer at each corner. Their port budgets name the reference pin
   that the block's constraints chose at that corner, and every value is a number in ps or fF.
+
+Timing models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-check`` builds a top with two instances of the block, ``carrier0`` and ``carrier1``, on the same ``clk``
+and ``fabric_clk`` ports, with every other block port on a top port of its own, and times it at each corner twice:
+with the instances as the Liberty model, and flat from ``yawl_srsce.v`` and the corner's SPEF
+(``flow/scripts/views_correlate.tcl``, in OpenSTA). Both sides read one constraint file for the top, with the block's
+sign-off boundary conditions: the clocks with their periods and uncertainties, propagated, ``BUFx4_ASAP7_75t_R``
+driving every input, 4 fF on every output, and each port budget counted from the mean register arrival of its clock on
+the flat top. Only the flat side takes sign-off's derates, since the model must carry its own. The slacks are compared
+port by port, for setup and hold, at both instances. The difference is the model's slack less the flat slack, so a
+positive difference is optimism of the model, and the check fails when it exceeds the bar anywhere, when a figure is
+missing, or when a compared port has no path. A copy of the SS model with the setup constraints of ``wgt_ready`` made
+30 ps smaller must fail, and does.
+
+``rst_n`` and ``fabric_rst_n`` are compared for setup only, since their synchronizers take them at any time.
+``scan_en`` is held at 0 and starts no path. The unread inputs must have no path on either side. ``scan_in`` and
+``scan_out`` are compared in the functional mode only, and the shift mode is timed flat.
+
+The timer looks up a net's parasitics on its highest net, which for a port net of an instance is the top net, so
+``read_spef -path`` alone left every port net of the block without its wire (92 ps to ``scan_out[5]`` at SS in run l).
+The flat side therefore reads the port nets once more as top nets, and the clock nets of both instances as the one top
+net that they form.
+
+The bar is 6 ps, the sum of what the models still leave out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - left out of the model
+     - bound at SS
+   * - the arcs count from the clock pin at the edge that one ``BUFx4_ASAP7_75t_R`` gives one instance, while at
+       the top one driver carries both instances (their root buffers arrive 6.2 ps later flat, part of which the
+       driver's delay into the model's pin gives back)
+     - 4.5 ps
+   * - the model side sets no derates, so the top's own driver delays into the model's pins (about 8 ps) are not
+       derated
+     - 0.5 ps
+   * - an output's table is the driver's own, moved to the measured arrival at 4 fF, so a load away from 4 fF is
+       interpolated without derate
+     - 0.5 ps
+   * - printed figures are rounded to 0.1 ps
+     - 0.5 ps
+
+An SoC clock that gives the block's clock pins a slower edge than this driver moves every arc by the change of the
+root buffers' delay, which the models do not carry.
+
+The models as ``write_timing_model`` writes them were optimistic at every compared port of run l. The writer sets the
+derates aside, up to 56 ps of setup at SS (``axil_araddr[10]``), and gives each output one clock-to-output arc, its
+latest path, which a hold check at the top takes too; behind run l's weight output multiplexer that was 351 ps of
+hold at ``wgt_data[62]`` at SS. ``flow/scripts/views_timing.tcl`` therefore keeps the writer's pins and table axes and
+sets every figure from the block's own timing in the same session, with sign-off's derates:
+
+- An input's setup constraint is the period less its setup slack from a delay of 0 on its own clock. Its hold
+  constraint is the negative of its hold slack. The driving cells' delays, which the top adds itself, are taken out.
+- An output's table is moved to the measured latest arrival at 4 fF, counted from the clock pin. Each output also
+  gets its latest and its earliest arrival as two arcs under ``when : "!scan_en"``, so with ``scan_en`` at 0 a late
+  check takes the later and an early check the earlier. OpenSTA keeps one arc for each condition and SDF condition,
+  so the two arcs differ in the form of their ``sdf_cond``. The unconditioned arc is left for a top that holds
+  ``scan_en`` at 1, where only the latest time remains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst difference, model less flat
+     - run l, models as written before
+     - run l, models as written now
+     - run m, committed models
+   * - setup, SS
+     - +56.4 ps (``axil_araddr[10]``)
+     - +3.4 ps (``st6_tdata[27]``)
+     - +3.4 ps (``scan_in[9]``)
+   * - hold, SS
+     - +351.2 ps (``wgt_data[62]``)
+     - +5.6 ps (``scan_out[7]``)
+     - +5.7 ps (``scan_out[9]``)
+   * - setup, FF
+     - +31.6 ps (``axil_araddr[10]``)
+     - +1.8 ps (``st6_tdata[27]``)
+     - +1.8 ps (``scan_in[9]``)
+   * - hold, FF
+     - +236.8 ps (``wgt_data[27]``)
+     - +3.1 ps (``scan_out[7]``)
+     - +3.2 ps (``axil_araddr[2]``)
+
+Run m's worst hold difference at SS, +5.7 ps, lies 0.3 ps inside the bar. The weight outputs, now registers, show
++4.7 ps for hold and -2.1 ps for setup at SS; most outputs sit at the clock-pin term for hold at SS. The conditioned arcs rely on how OpenSTA treats conditional
+arcs, and other timers were not tried. Input hold errs on the safe side, by up to about 30 ps (``srs_tuser``), because
+the driving cells are left out of it.
+
+Abstract against the GDS
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-check`` also compares the abstract with the GDS (``scripts/views_abstract_check.py``): the outline
+against the GDS die area, every pin's layer, shape and position against the labelled pin shapes of the GDS (the
+unlabelled M9 straps take their net through V8 and M8), and the cover of the obstructions over the whole outline on
+every routing layer that the GDS uses, apart from the pins. A line that the check does not understand fails it, and a
+copy of the abstract with ``scan_out[0]`` moved by 0.096 um must fail, and does.
+
+Up to run l the obstructions ended 0.337 um short of the north edge on every layer (y = 191.903 um). With
+``-bloat_occupied_layers``, ``write_abstract_lef`` gives each layer one rectangle over the bounding box of the block's
+shapes, not over the die. The pins reach the west, south and east edges, but no pin lies on the north edge, and the
+highest shapes are M3 via enclosures in the margin above the last row. ``flow/scripts/views_layout.tcl`` now widens
+each obstruction rectangle to the die, after checking that the writer gave one rectangle a layer and none outside the
+die. Obstructions still cover the M4 and M5 pins on their own layers, as the writer makes them, and no SoC router has
+yet reached the pins through them.
+
+Shift-mode constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's clock gates carry a condition on their falling CLK to GCLK arc that holds while ``scan_en`` is 1, and the
+timer then disables the unconditioned arc, which is the only one with a rising edge. With the kit's libraries as they
+stand, only 20 of run l's 14,646 register clock pins see a rising edge in shift mode, so the shift-mode constraints of
+the views took their reference pins from the ungated registers, while sign-off reads copies of the libraries without
+that condition. On run l the views' references differed from sign-off's by -7.9 ps (late) and +3.4 ps (early) for
+``clk`` at SS, -8.6 and -1.9 ps at FF, and +10.3 and +12.5 ps for ``fabric_clk`` at SS, +4.8 and +6.2 ps at FF, at
+every port of the clock. ``flow/scripts/views_timing.tcl`` now writes the shift-mode constraints from the same copies,
+and on run l its 780 port delays at each corner are equal to sign-off's in value, clock, reference pin and port. A
+SoC that times the shift mode must read copies without that condition as well.
 
 Pins
 ----
@@ -284,7 +406,7 @@ delays.
      - 941 ps from the pin to the synchronizer, no hold check
 
 No output has a path from an input. Every ready and valid output is the AND of registers, and the data outputs leave
-registers or a register-selected multiplexer.
+registers (the interface specification lists each output's driver).
 
 Resets
 ------
@@ -516,8 +638,8 @@ Release 1.0 (run h, built by ``make release`` from a clean checkout) ends SIGNOF
 of the mean arrival at SS (limit 47.05 ps), 25.2 ps at TT and 21.7 ps at FF, and the worst clock edge at TT is
 23.8 ps (limit 60 ps). DRC and LVS pass, and the own checks pass beside sign-off.
 
-Run l, the last full run, is one ``make signoff`` from a clean checkout of the current flow, whose views are the
-committed ones; it ends SIGNOFF PASS with every own check passing. Its worst slack is +11.3 ps setup at SS
+Run l, the last run that ended SIGNOFF PASS, is one ``make signoff`` from a clean checkout of commit 193e5ba, with
+the RTL before the registered weight outputs; it ends SIGNOFF PASS with every own check passing. Its worst slack is +11.3 ps setup at SS
 (functional mode, output path to ``wgt_data[82]``) and +9.7 ps hold at FF; its port registers lie within 29.8 ps of
 the mean arrival at SS, 24.0 ps at TT and 21.0 ps at FF, and its worst clock edge at TT is 24.1 ps. The table below
 stays run h's.
@@ -542,19 +664,23 @@ stays run h's.
      - +24.8 ps
      - +9.0 ps
 
-The functional setup slack at TT and FF is that of an output path (``wgt_data`` from ``u_output.read_entry``), and the
-register and input paths have +172.3 ps at TT and +245.2 ps at FF.
+In run h the functional setup slack at TT and FF was that of an output path (``wgt_data`` from the read pointer of the
+former two-entry ring), and the register and input paths had +172.3 ps at TT and +245.2 ps at FF.
+
+Run m (runs/run_m.rst) builds the RTL with registered weight outputs. Its sign-off passed every check but
+``electrical``, with 30 inputs in the bank array over the slew limit at FF (328.7 ps against 320 ps), and
+``rebuilt``, against the views committed before it. Its worst slacks are +14.1 ps setup at SS and +6.8 ps hold at FF,
+and its port registers lie within 34.1 ps of the mean arrival at SS. The views now committed are run m's.
 
 Open items: the pending list is empty. What no run has covered, and what the views leave out, is listed below.
 
-- No SoC top has read the views, and the abstract was not compared with the GDS.
-- The timing models give one arc an output, from its latest path, with no OCV derate, so a top that reads them sees
-  the latest clock-to-output for hold too (258 ps later than the earliest flat arrival for ``wgt_data[0]`` at SS).
-  Hold across the boundary must be timed flat, from the netlist, the SPEF and the constraints.
-- The shift-mode constraints written by ``make views`` take their reference pins from the ungated registers only,
-  since the kit's clock gate passes no edge in the timer with ``scan_en`` at 1; sign-off's shift mode takes others.
-  Shift-mode port timing read with these files can therefore differ from sign-off's by the difference between the
-  two references' arrivals, which was not measured.
-- The obstructions of the abstract end at y = 191.831 um, 0.409 um short of the north edge, where the block has no
-  shapes.
+- Release 1.1, built and signed off from a clean checkout with the registered weight outputs, does not exist yet.
+  Run m's slew at FF must be mended first.
+- No SoC top has read the views. The views check builds its own top with two instances, in OpenSTA only.
+- The timing models cover the functional mode. With ``scan_en`` at 1 only the latest clock-to-output time remains,
+  so shift-mode hold at the outputs must be timed flat, and a SoC must read the kit's clock-gate libraries without
+  their shift condition to clock the block in shift mode.
+- The conditioned output arcs rely on how OpenSTA treats conditional arcs. Other timers were not tried.
+- Obstructions cover the M4 and M5 pins on their own layers, as the abstract writer makes them, and no SoC router
+  has reached the pins through them.
 - Every SRAM figure (delays, power, the drop) rests on the typical-only macro views and is an estimate.

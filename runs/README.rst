@@ -220,6 +220,28 @@ clocks before the clock tree. A record of each run that decided something is bes
      - pass (sign-off drc and lvs)
      - 132,458 placed, 16,784
      - rebuild_k.rst
+   * - m, first tree and route
+     - 98e4131 (registered weight outputs), flow of a7360a0, stage by stage from an empty folder
+     - ECO stage stopped: ``scan_out[2]`` at 405.9 ps of slew at SS (limit 320 ps); the first tree put the head
+       register 71 ps after the mean arrival
+     - +4.1 ps after the tree (flow)
+     - not read
+     - mended by the flow
+     - 0 router violations
+     - not run
+     - 132,043 placed after global routing
+     - run_m.rst
+   * - m
+     - 98e4131, flow of 1a8a032 (repeaters on wires over 100 um), from global routing on
+     - GDS, SIGNOFF FAIL: ``electrical`` (30 pins over the slew limit at FF, 328.7 ps) and ``rebuilt`` (views of run
+       k committed); views committed
+     - +14.1 ps at SS (sign-off)
+     - 0
+     - +6.8 ps at FF, +29.3 ps at SS (sign-off)
+     - 0 router violations
+     - pass (sign-off drc and lvs)
+     - 132,051 placed, 16,758
+     - run_m.rst
 
 Runs b, c and d ran side by side at four threads each. The mutants are recorded in mutants.rst.
 

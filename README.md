@@ -17,21 +17,31 @@ g's; with run h's views committed (3ff87b2), `signoff run signoff/yawl_srsce.tom
 ended SIGNOFF PASS (30 checks passed; frozen, antenna, levels and faults not applicable). Every sign-off check in
 both modes at SS, TT and FF passes, DRC and LVS among them, the own checks pass, and the pending list is empty.
 
-**The last full run, run l, is one `make signoff` from a clean checkout of commit 193e5ba into an empty build
-folder, and ended SIGNOFF PASS** (30 checks passed, `record` among them; frozen, antenna, levels and faults not
-applicable) with every own check passing, in 2 h 58 min (runs/rebuild_k.rst). It reproduced run k, the run that led
-to the flow's ECO stage: the same route guides, the same routing violations in every iteration, the same two
-threshold-voltage swaps, and views equal byte for byte to the committed ones.
+**Since release 1.0, every weight output comes straight from a register, and release 1.1 is not yet built.** The
+weight stream's payload now leaves a head register and `wgt_valid` a valid register gated only by the core reset,
+instead of a multiplexer of two ring entries (doc/interface.rst, Output drivers). Run m built that RTL (runs/run_m.rst):
+its sign-off passed every check but two. `rebuilt` failed, as it must until run m's views are committed, and they now
+are. `electrical` failed at FF on 30 gate inputs in the bank array, up to 328.7 ps against the 320 ps slew
+limit, which the flow's ECO stage, holding only the SS corner, does not see. Release 1.1 waits for that fix and for
+one `make release` from a clean checkout.
+
+**The last run that ended SIGNOFF PASS, run l, is one `make signoff` from a clean checkout of commit 193e5ba (the RTL
+before the registered weight outputs) into an empty build folder** (30 checks passed, `record` among them; frozen,
+antenna, levels and faults not applicable) with every own check passing, in 2 h 58 min (runs/rebuild_k.rst). It
+reproduced run k to the byte in its route guides, routing violations, ECO swaps and views.
 
 Release 1.0 is commit 3ff87b2: the design, constraints, flow and sign-off configuration of f086ef5, from which run h
 was built, with run h's committed views. Between the two, only tests, a run record, the views and the
 placement-check guard of `flow/Makefile` changed. Release 1.0 predates the fix of the tree stage's port-register
-order (525c933), which made rebuilds repeat, so a rebuild of 3ff87b2 is not shown to repeat run h. RTL is frozen at 89283ce (runs/README.rst).
+order (525c933), which made rebuilds repeat, so a rebuild of 3ff87b2 is not shown to repeat run h. RTL was frozen at
+89283ce (runs/README.rst); the registered weight outputs (98e4131) are the one change after it, made for the timing
+of the hand-off views and reviewed first (doc/design_review.rst).
 
 ## Targets and results
 
-All figures are from run l, the last full run (one `make signoff` from a clean checkout of commit 193e5ba,
-runs/rebuild_k.rst), at `MAC_LANES` = 1. Release 1.0's figures (run h) are in runs/release_1.0.rst.
+All figures are from run l, the last run that ended SIGNOFF PASS (one `make signoff` from a clean checkout of commit
+193e5ba, runs/rebuild_k.rst, with the RTL before the registered weight outputs), at `MAC_LANES` = 1. Run m's figures,
+with the registered weight outputs, are in runs/run_m.rst. Release 1.0's figures (run h) are in runs/release_1.0.rst.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -120,31 +130,41 @@ not used.
 `make views` writes the views of the routed database into `build/views`: the LEF abstract (`yawl_srsce.lef`), timing
 models of the functional mode at SS and FF (`yawl_srsce_SS.lib`, `yawl_srsce_FF.lib`; the SRAM part rests on
 typical-only macro views and is an estimate), netlists with and without physical cells, SPEF at SS and FF, standalone
-constraints for the functional and the shift mode at each corner, and the GDS. `make views-check` loads them in
-OpenROAD and reads each mode's constraints against the netlist, and must fail on a constraint that names a missing pin.
-`make views-update` copies the LEF and the two timing models into `views/`, where they are committed, and sign-off
-compares them with the rebuilt ones (`rebuilt`). The committed views are run k's, after its ECO stage, and run l
-rebuilt them byte for byte in one clean `make signoff` (runs/rebuild_k.rst);
-those of release 1.0 (run h) are in its commit 3ff87b2, with their files and sizes in runs/release_1.0.rst. The timing models give one clock-to-output time per output, the latest,
-so hold across the block's boundary must be timed flat from the netlist, SPEF and constraints (doc/integration.rst,
-where every open item of the views is listed).
+constraints for the functional and the shift mode at each corner, and the GDS. The timing models carry sign-off's
+derates, and each output has its earliest and its latest clock-to-output time. `make views-update` copies the LEF
+and the two timing models into `views/`, where they are committed, and sign-off compares them with the rebuilt ones
+(`rebuilt`).
+
+`make views-check` loads the views in OpenROAD and reads each mode's constraints against the netlist; holds the timing
+models to flat timing at a top with two instances of the block, port by port for setup and hold at SS and FF, where a
+model may never be optimistic by more than 6 ps (`flow/scripts/views_correlate.tcl`); and compares the abstract with
+the GDS: outline, every pin's layer, shape and position, and obstructions over the whole outline on every routing
+layer (`scripts/views_abstract_check.py`). Each of the three must fail on a bad input, and does in the same target:
+a constraint that names a missing pin, a model made 30 ps optimistic at `wgt_ready`, and an abstract with one pin
+moved. doc/integration.rst gives the bar's derivation and the figures.
 
 ## Closed and open
 
-Closed: every target of the table above; sign-off of release 1.0 with the release bars; and SIGNOFF PASS in one
-`make signoff` from a clean checkout of the current flow (run l), which repeats run k to the byte in its views and
-its route guides. The pending list is empty.
+Closed: every target of the table above for the RTL before the registered weight outputs; sign-off of release 1.0
+with the release bars; SIGNOFF PASS in one `make signoff` from a clean checkout (run l), which repeats run k to the
+byte in its views and its route guides; every output port driven from a register or from a register and its domain's
+reset (`scripts/port_drivers.py` in the own checks); timing models that carry the derates and each output's earliest
+and latest time, held to flat timing at a two-instance top; the abstract compared with the GDS, with its obstructions
+over the whole outline; and shift-mode view constraints with sign-off's reference pins. The pending list is empty.
 
-Open, none of them a sign-off item:
+Open:
 
+- Release 1.1 is not built. Run m, with the registered weight outputs, failed sign-off's `electrical` check at FF
+  (30 inputs in the bank array at up to 328.7 ps against the 320 ps slew limit), because the ECO stage and the repair
+  before routing hold only the slow corner (runs/run_m.rst). Its views are committed, and the release run must
+  rebuild them.
+- Detailed routing peaks at 44 GB of the machine's 47 GB at 12 threads, and probes showed that neither fewer threads
+  nor fewer allocator arenas lower it much (runs/run_m.rst). No router setting that does was found.
 - The SRAM macros have typical views only, so the SRAM part of power, IR drop and the timing models is an estimate.
-- The timing models give one clock-to-output arc an output, the latest, with no OCV derate, so hold across the
-  boundary must be timed flat. The shift-mode constraints written with the views take other reference pins than
-  sign-off's shift mode (doc/integration.rst, Sign-off status).
-- No SoC top has read the views, and the abstract was not compared with the GDS.
-- Repeatability: runs k and l, on one machine, gave equal route guides and views; run j, on the earlier machine,
-  matched them through the third iteration of detailed routing, where a machine stop ended it. A rebuild with
-  another OpenROAD build or other thread counts was not tried, and need not give the same databases.
+- No SoC top has read the views. The timing models cover the functional mode, and shift-mode hold at the outputs
+  must be timed flat (doc/integration.rst).
+- Repeatability: runs k and l, on one machine, gave equal route guides and views. A rebuild with another OpenROAD
+  build or other thread counts was not tried, and need not give the same databases.
 
 ## Tools
 
