@@ -154,8 +154,33 @@ are now committed. ``electrical`` found 30 inputs in the bank array over the sle
 reads 305.9 ps at SS and 309.6 ps at TT: on these nets the edge is slower at the fast corner than at the slow one.
 The 30 pins lie on one net, ``net6458``, which a ``BUFx10_ASAP7_75t_SL`` (``place6461``) drives to 126 inputs of
 ``AO21`` gates in the bank array and the section type 6 unit. The ECO stage holds only the slow corner, so it did not
-see them, and that driver was already at the lowest threshold voltage (the stage had swapped it from LVT). Why the
-edge is slower at FF on this net was not worked out in this run. This is open: the next run needs the ECO stage, and the repair before routing, to hold
+see them, and that driver was already at the lowest threshold voltage (the stage had swapped it from LVT). A timer session on
+run m's final database with its SPEF read the net at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - pin capacitance
+     - wire capacitance
+     - edge at the driver's output
+     - edge at a far input (worst path through the net)
+   * - SS
+     - 47.2 to 62.9 fF
+     - 16.6 fF
+     - 65.5 ps
+     - 208.1 ps
+   * - FF
+     - 56.8 to 75.7 fF
+     - 16.6 fF
+     - 19.0 ps
+     - 325.7 ps
+
+The driver's own edge is fast at both corners. The slow edge comes from the wire's resistance into 126 input pins,
+whose capacitance is about 20% larger at FF, and at FF that degradation outgrows the faster driver. The net is the
+decode of ``u_st6/write_banks[7]``, spread over the bank array and the section type 6 unit. The fix is a fanout or
+wire limit on such nets before routing, together with an ECO stage that reads every corner; neither was built in
+this run. This is open: the next run needs the ECO stage, and the repair before routing, to hold
 every corner. Every other check passed. The own checks passed with 0 errors: clock targets at both corners (insertion delay
 599.8 ps at SS against the own bar of 600 ps, the narrowest margin of the run), SLVT share 21.4%, 99.9% of flops
 behind gates, output drivers (8 of 201 ports behind a reset gate, all listed), the four-state reset run, the scan
