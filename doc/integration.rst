@@ -11,10 +11,11 @@ does at its ports and registers is in the interface specification (*Yawl-SRSCE i
 
 Every measured figure in these notes comes from run h, the release run of release 1.0 (*Release 1.0: run h*), unless a
 row says otherwise. Each figure stands in one table, so
-that a later run replaces it there. The timing models committed in ``views/`` are now run k's, after its ECO stage
-(runs/rebuild_k.rst); the LEF abstract is the same as release 1.0's, and release 1.0's timing models are in its commit.
-Run l, one ``make signoff`` of the current flow from a clean checkout, rebuilt the committed LEF and timing models
-byte for byte and ended SIGNOFF PASS (runs/rebuild_k.rst, Run l).
+that a later run replaces it there. The abstract and timing models committed in ``views/`` are now run m's, with the
+registered weight outputs (runs/run_m.rst), and release 1.0's views are in its commit. Run m did not end SIGNOFF PASS
+(one net over the slew limit at FF), so these views are not yet those of a signed-off database. Run l, one
+``make signoff`` from a clean checkout of the RTL before that change, rebuilt its committed views byte for byte and
+ended SIGNOFF PASS (runs/rebuild_k.rst, Run l).
 
 Outline and views
 -----------------
