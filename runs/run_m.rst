@@ -179,8 +179,11 @@ run m's final database with its SPEF read the net at both corners:
 The driver's own edge is fast at both corners. The slow edge comes from the wire's resistance into 126 input pins,
 whose capacitance is about 20% larger at FF, and at FF that degradation outgrows the faster driver. The net is the
 decode of ``u_st6/write_banks[7]``, spread over the bank array and the section type 6 unit. The fix is a fanout or
-wire limit on such nets before routing, together with an ECO stage that reads every corner; neither was built in
-this run. This is open: the next run needs the ECO stage, and the repair before routing, to hold
+wire limit on such nets before routing, which was not built in this run.
+
+The ECO stage now reads every corner (``flow/scripts/eco_swap.tcl``). Run again on run m's routed database with its
+extraction, it found 32 pins over the limit before its swaps and 30 after them, the 30 that sign-off found, and
+stopped the flow (``ECO SWAP FAIL``), so the next run cannot reach sign-off with such a net. This is open: the next run needs the ECO stage, and the repair before routing, to hold
 every corner. Every other check passed. The own checks passed with 0 errors: clock targets at both corners (insertion delay
 599.8 ps at SS against the own bar of 600 ps, the narrowest margin of the run), SLVT share 21.4%, 99.9% of flops
 behind gates, output drivers (8 of 201 ports behind a reset gate, all listed), the four-state reset run, the scan

@@ -33,15 +33,15 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-# Pins whose slew at the slow corner is over the given fraction of their limit, as {pin slew limit}, in name order.
-# The limit is the libraries' (the same at every pin of the slow corner: the worst pin's is taken); for a fraction
-# below 1 a design-wide limit of that fraction is set for the report and set back to the libraries' after it.
-proc slew_report {violators} {
+# Pins whose slew at a corner is over the given fraction of their limit, as {pin slew limit}. The limit is the
+# libraries' (the same at every pin of a corner: the worst pin's is taken); for a fraction below 1 a design-wide limit
+# of that fraction is set for the report and set back to the libraries' after it.
+proc slew_report {corner violators} {
   sta::redirect_string_begin
   if {$violators} {
-    report_check_types -max_slew -corner slow -violators -digits 4
+    report_check_types -max_slew -corner $corner -violators -digits 4
   } else {
-    report_check_types -max_slew -corner slow -digits 4
+    report_check_types -max_slew -corner $corner -digits 4
   }
   set text [sta::redirect_string_end]
   set rows {}
@@ -55,20 +55,30 @@ proc slew_report {violators} {
   return $rows
 }
 
+# Pins over the fraction of their limit at any corner, with their worst slew over the corners, in name order. Run m
+# met every limit at SS and missed it at FF on one net whose input pins carry more capacitance at FF, so every corner
+# is read.
 proc slew_over {scale} {
-  set worst [slew_report 0]
-  if {[llength $worst] != 1} {
-    error "ECO swap: the slew report gave no worst pin"
-  }
-  set limit [lindex $worst 0 2]
-  set_max_transition [expr {$scale * $limit}] [current_design]
-  set rows [slew_report 1]
-  set_max_transition $limit [current_design]
-  set over {}
-  foreach row $rows {
-    if {[lindex $row 1] > $scale * $limit} {
-      lappend over [list [lindex $row 0] [lindex $row 1] $limit]
+  set worst_slew [dict create]
+  foreach corner $::env(CORNERS) {
+    set worst [slew_report $corner 0]
+    if {[llength $worst] != 1} {
+      error "ECO swap: the slew report gave no worst pin at the $corner corner"
     }
+    set limit [lindex $worst 0 2]
+    set_max_transition [expr {$scale * $limit}] [current_design]
+    set rows [slew_report $corner 1]
+    set_max_transition $limit [current_design]
+    foreach row $rows {
+      lassign $row pin slew
+      if {$slew > $scale * $limit && (![dict exists $worst_slew $pin] || $slew > [lindex [dict get $worst_slew $pin] 0])} {
+        dict set worst_slew $pin [list $slew $limit]
+      }
+    }
+  }
+  set over {}
+  dict for {pin figures} $worst_slew {
+    lappend over [list $pin {*}$figures]
   }
   return [lsort -index 0 $over]
 }
@@ -120,7 +130,7 @@ proc master_of {inst} {
 set scale [expr {1.0 - $margin / 100.0}]
 set start [slew_over 1.0]
 set near [slew_over $scale]
-puts $report "ECO SWAP: bar ${margin}% below each pin's slew limit at the slow corner"
+puts $report "ECO SWAP: bar ${margin}% below each pin's slew limit at every corner ($::env(CORNERS))"
 puts $report "before: [llength $start] pins over their limit, [llength $near] over the bar"
 foreach item $near {
   puts $report [format "  over the bar: %s %.1f ps (limit %.1f ps)" {*}$item]
