@@ -119,7 +119,7 @@ the same machine, took 2 h 28 min to the GDS with the same results (its detailed
 The tree is pinned at 6 threads (`CTS_CORES`), hold mending at 4 (`MEND_CORES`) and detailed routing at 12
 (`ROUTE_CORES`), so that a rebuild repeats; at 14 threads detailed routing peaked at 46 GB of the machine's 48 in
 run f. The ECO stage (`flow/scripts/eco_swap.tcl`, `ECO = 1` by default in `flow/Makefile`) extracts the routed
-database and swaps the driver of every pin within 5% of its slew limit at SS for the same cell at a lower threshold
+database and swaps the driver of every pin within 5% of its slew limit at any corner for the same cell at a lower threshold
 voltage, which moves no cell and no wire; it keeps a swap only if setup and hold through the cell hold, and stops the
 flow if a pin is still over its limit. `ECO=reroute` runs the older ECO that adds buffers and routes the touched
 nets again (`flow/scripts/eco.tcl`); on run f its detailed route took the whole die again (runs/eco_f.rst), so it is
@@ -155,9 +155,10 @@ over the whole outline; and shift-mode view constraints with sign-off's referenc
 Open:
 
 - Release 1.1 is not built. Run m, with the registered weight outputs, failed sign-off's `electrical` check at FF
-  (30 inputs in the bank array at up to 328.7 ps against the 320 ps slew limit), because the ECO stage and the repair
-  before routing hold only the slow corner (runs/run_m.rst). Its views are committed, and the release run must
-  rebuild them.
+  (30 inputs in the bank array at up to 328.7 ps against the 320 ps slew limit, all on one 126-load decode net),
+  which the repair before routing and the ECO stage, then reading SS only, did not see (runs/run_m.rst). The ECO
+  stage now reads every corner and stops the flow on that net; the net itself still needs a fanout or wire limit
+  before routing. Run m's views are committed, and the release run must rebuild them.
 - Detailed routing peaks at 44 GB of the machine's 47 GB at 12 threads, and probes showed that neither fewer threads
   nor fewer allocator arenas lower it much (runs/run_m.rst). No router setting that does was found.
 - The SRAM macros have typical views only, so the SRAM part of power, IR drop and the timing models is an estimate.
