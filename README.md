@@ -22,8 +22,9 @@ weight stream's payload now leaves a head register and `wgt_valid` a valid regis
 instead of a multiplexer of two ring entries (doc/interface.rst, Output drivers). Run m built that RTL (runs/run_m.rst):
 its sign-off passed every check but two. `rebuilt` failed, as it must until run m's views are committed, and they now
 are. `electrical` failed at FF on 30 gate inputs in the bank array, up to 328.7 ps against the 320 ps slew
-limit, which the flow's ECO stage, holding only the SS corner, does not see. Release 1.1 waits for that fix and for
-one `make release` from a clean checkout.
+limit, on one 126-load decode net that the flow's ECO stage, then reading SS only, did not see; it now reads every
+corner and stops there. Release 1.1 waits for a fanout or wire limit on that net and for one `make release` from a
+clean checkout.
 
 **The last run that ended SIGNOFF PASS, run l, is one `make signoff` from a clean checkout of commit 193e5ba (the RTL
 before the registered weight outputs) into an empty build folder** (30 checks passed, `record` among them; frozen,
