@@ -17,6 +17,15 @@ source $::env(PROJECT_SDC)
 # driver could mend it. A wire longer than max_wire_length gets repeaters before global routing, so that no net
 # depends on the estimate of a long wire.
 set max_wire_length 100
+
+# WIDE NETS
+# In run m one decode net (u_st6/write_banks[7] through a BUFx10 to 126 AO21/AO32 inputs of the bank-7 write data)
+# read 184 ps of slew at its worst input on the placement estimate, inside the repair's margin, and 328.7 ps at FF after
+# routing (limit 320 ps), where its input pins carry about a third more capacitance than at SS; 30 inputs were over.
+# The estimate of a wire tree that wide is not to be trusted, so before global routing no net keeps more than 64
+# loads: each of run m's 39 such nets is split into buffered groups of half its extent or less.
+set max_fanout 64
+set_max_fanout $max_fanout [current_design]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
