@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/yawl_srsce.toml
 JOBS ?= 4
 PLACED_DB = build/flow/results/asap7/yawl_srsce/base/3_place.odb
 
-.PHONY: cell-targets picture all cases model-test unit test bench-signoff mutants synth floorplan place cts grt route final early floorplan-check check-faults views views-check views-update ci signoff release own-checks signoff-views-run clean
+.PHONY: cell-targets picture stage-times all cases model-test unit test bench-signoff mutants synth floorplan place cts grt route final early floorplan-check check-faults views views-check views-update ci signoff release own-checks signoff-views-run clean
 
 all: test
 
@@ -123,3 +123,7 @@ clean:
 # LAYOUT PICTURE
 picture: $(PLACED_DB)
 	openroad -python -exit scripts/layout_picture.py $(PLACED_DB) runs/place.png
+
+# Time and peak memory of each flow and views step of the build, from their logs.
+stage-times:
+	python3 scripts/stage_times.py build/flow/logs/asap7/yawl_srsce/base build/views/flow/logs/asap7/yawl_srsce/base
