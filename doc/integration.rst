@@ -11,9 +11,10 @@ does at its ports and registers is in the interface specification (*Yawl-SRSCE i
 
 Every measured figure in these notes comes from run h, the release run of release 1.0 (*Release 1.0: run h*), unless a
 row says otherwise. Each figure stands in one table, so
-that a later run replaces it there. The abstract and timing models committed in ``views/`` are now run m's, with the
-registered weight outputs (runs/run_m.rst), and release 1.0's views are in its commit. Run m did not end SIGNOFF PASS
-(one net over the slew limit at FF), so these views are not yet those of a signed-off database. Run l, one
+that a later run replaces it there. The abstract and timing models committed in ``views/`` are now run n's, with the
+registered weight outputs and the fanout limit before global routing (runs/run_n.rst), and release 1.0's views are in
+its commit. Run n's own clock check missed its insertion bar at SS (607.2 ps against 600 ps), so these views are not
+yet those of a signed-off database. Run l, one
 ``make signoff`` from a clean checkout of the RTL before that change, rebuilt its committed views byte for byte and
 ended SIGNOFF PASS (runs/rebuild_k.rst, Run l).
 
@@ -671,12 +672,16 @@ former two-entry ring), and the register and input paths had +172.3 ps at TT and
 Run m (runs/run_m.rst) builds the RTL with registered weight outputs. Its sign-off passed every check but
 ``electrical``, with 30 inputs in the bank array over the slew limit at FF (328.7 ps against 320 ps), and
 ``rebuilt``, against the views committed before it. Its worst slacks are +14.1 ps setup at SS and +6.8 ps hold at FF,
-and its port registers lie within 34.1 ps of the mean arrival at SS. The views now committed are run m's.
+and its port registers lie within 34.1 ps of the mean arrival at SS. Run n (runs/run_n.rst) adds a fanout limit
+of 64 loads before global routing: no pin is over its slew limit after its ECO stage, its port registers lie within
+33.8 ps of the mean at SS and 22.6 ps at FF, and its latest ``clk`` register at SS is 607.2 ps, over the 600 ps bar.
+The views now committed are run n's.
 
 Open items: the pending list is empty. What no run has covered, and what the views leave out, is listed below.
 
 - Release 1.1, built and signed off from a clean checkout with the registered weight outputs, does not exist yet.
-  Run m's slew at FF must be mended first.
+  Run n mended run m's slew at FF; its latest ``clk`` register at SS, 607.2 ps, must first come under the 600 ps
+  insertion bar (runs/run_n.rst).
 - No SoC top has read the views. The views check builds its own top with two instances, in OpenSTA only.
 - The timing models cover the functional mode. With ``scan_en`` at 1 only the latest clock-to-output time remains,
   so shift-mode hold at the outputs must be timed flat, and a SoC must read the kit's clock-gate libraries without

@@ -242,6 +242,18 @@ clocks before the clock tree. A record of each run that decided something is bes
      - pass (sign-off drc and lvs)
      - 132,051 placed, 16,758
      - run_m.rst
+   * - n
+     - 98e4131, flow of 3673c79 (at most 64 loads a net before global routing), one clean ``make final`` and
+       ``make views``
+     - GDS, ECO SWAP PASS (0 pins over the slew limit at SS and FF); own check missed: latest ``clk`` register
+       607.2 ps at SS against the 600 ps insertion bar; views committed
+     - not read
+     - not read
+     - 838 hold buffers from global routing; sign-off not finished
+     - 0 router violations
+     - not finished
+     - not read
+     - run_n.rst
 
 Runs b, c and d ran side by side at four threads each. The mutants are recorded in mutants.rst.
 

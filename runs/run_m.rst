@@ -179,7 +179,7 @@ run m's final database with its SPEF read the net at both corners:
 The driver's own edge is fast at both corners. The slow edge comes from the wire's resistance into 126 input pins,
 whose capacitance is about 20% larger at FF, and at FF that degradation outgrows the faster driver. The net is the
 decode of ``u_st6/write_banks[7]``, spread over the bank array and the section type 6 unit. The fix is a fanout or
-wire limit on such nets before routing, which was not built in this run.
+wire limit on such nets before routing, which was not built in this run; run n builds it (runs/run_n.rst).
 
 The ECO stage now reads every corner (``flow/scripts/eco_swap.tcl``). Run again on run m's routed database with its
 extraction, it found 32 pins over the limit before its swaps and 30 after them, the 30 that sign-off found, and

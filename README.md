@@ -19,12 +19,16 @@ both modes at SS, TT and FF passes, DRC and LVS among them, the own checks pass,
 
 **Since release 1.0, every weight output comes straight from a register, and release 1.1 is not yet built.** The
 weight stream's payload now leaves a head register and `wgt_valid` a valid register gated only by the core reset,
-instead of a multiplexer of two ring entries (doc/interface.rst, Output drivers). Run m built that RTL (runs/run_m.rst):
-its sign-off passed every check but two. `rebuilt` failed, as it must until run m's views are committed, and they now
-are. `electrical` failed at FF on 30 gate inputs in the bank array, up to 328.7 ps against the 320 ps slew
-limit, on one 126-load decode net that the flow's ECO stage, then reading SS only, did not see; it now reads every
-corner and stops there. Release 1.1 waits for a fanout or wire limit on that net and for one `make release` from a
-clean checkout.
+instead of a multiplexer of two ring entries (doc/interface.rst, Output drivers). Run m built that RTL (runs/run_m.rst)
+and failed sign-off's `electrical` check at FF on one 126-load decode net in the bank array (328.7 ps against the
+320 ps slew limit). The global route stage now holds every net to 64 loads before its repair (3673c79), and run n, one
+clean `make final` and `make views` of that commit (runs/run_n.rst), routed with no pin over the slew limit at SS or
+FF after one ECO swap. Its timing models are committed (4cfd338). But run n's own clock check missed at SS: the
+clock pins of estimate banks 6 and 7 see the edge at 607.2 and 607.0 ps, against the 600 ps insertion bar that
+protects the wake path (doc/plan.rst, Clock targets; run m: 599.8 ps with the same tree). The latest flop is at
+592.2 ps and the wake path closes with +107.1 ps, but the check holds every register pin and stays as it is, so
+`make signoff` of this commit fails, and release 1.1 waits for the bank clocks to come under the bar or for the
+bar's scope to be restated in the plan with its reason.
 
 **The last run that ended SIGNOFF PASS, run l, is one `make signoff` from a clean checkout of commit 193e5ba (the RTL
 before the registered weight outputs) into an empty build folder** (30 checks passed, `record` among them; frozen,
@@ -155,12 +159,11 @@ over the whole outline; and shift-mode view constraints with sign-off's referenc
 
 Open:
 
-- Release 1.1 is not built. Run m, with the registered weight outputs, failed sign-off's `electrical` check at FF
-  (30 inputs in the bank array at up to 328.7 ps against the 320 ps slew limit, all on one 126-load decode net),
-  which the repair before routing and the ECO stage, then reading SS only, did not see (runs/run_m.rst). The ECO
-  stage now reads every corner and stops the flow on that net; the net itself still needs a fanout or wire limit
-  before routing. Run m's views are committed, and the release run must rebuild them.
-- Detailed routing peaks at 44 GB of the machine's 47 GB at 12 threads, and probes showed that neither fewer threads
+- Release 1.1 is not built. Run n (runs/run_n.rst) mended run m's slew miss at FF with a fanout limit before
+  global routing, but the clock pins of estimate banks 6 and 7 at SS, 607.2 ps, are over the project's 600 ps
+  insertion bar, so its own checks fail. Run n's sign-off run and views check had not finished when this was written. Run n's timing
+  models are committed, and the release run must rebuild them.
+- Detailed routing peaks at 41 to 42 GiB of the machine's 47.2 GiB at 12 threads (41.2 GiB in run n), and probes showed that neither fewer threads
   nor fewer allocator arenas lower it much (runs/run_m.rst). No router setting that does was found.
 - The SRAM macros have typical views only, so the SRAM part of power, IR drop and the timing models is an estimate.
 - No SoC top has read the views. The timing models cover the functional mode, and shift-mode hold at the outputs
