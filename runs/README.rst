@@ -249,9 +249,9 @@ clocks before the clock tree. A record of each run that decided something is bes
        607.2 ps at SS against the 600 ps insertion bar; views committed
      - not read
      - not read
-     - 838 hold buffers from global routing; sign-off not finished
+     - -2.8 ps at FF into bank 6's write data, 3 endpoints (sign-off ``slack`` failed)
      - 0 router violations
-     - not finished
+     - pass (sign-off drc and lvs)
      - not read
      - run_n.rst
 

@@ -119,11 +119,30 @@ it guards the wake path, which starts only at registers on the ungated clock, bu
 pin, the macros' among them, and it is not changed here. Two ways stay open for the next run: bring the bank clock
 pins under 600 ps in the tree stage, or restate the bar's scope in the plan with its reason before a run reads it.
 
+Views check and sign-off
+------------------------
+
+``make views-check`` passed: VIEWS CHECK PASS, the models against flat timing at the two-instance top (bar 6 ps)
+worst +3.4 ps setup (``scan_in[9]``) and +5.7 ps hold (``scan_out[9]``) at SS, +1.8 ps setup (``st6_tdata[29]``) and
++3.1 ps hold (``scan_out[9]``) at FF, VIEWS CORRELATE PASS at both corners, and ABSTRACT CHECK PASS. The sign-off run
+(``signoff run signoff/yawl_srsce.toml -j 8``, no ``--record``) failed on one check:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 781 s
+           fail hold/func/FF: -0.002847 ns (at least 0), u_front/u_average.est_data[39]$_SDFFCE_PN0P_/QN to u_bank_array/u_bank6.u_macro/wd_in[39]; 3 of 30535 endpoints miss, by 0.005486 ns in all
+           fail hold/shift/FF: -0.002847 ns (at least 0), u_front/u_average.est_data[39]$_SDFFCE_PN0P_/QN to u_bank_array/u_bank6.u_macro/wd_in[39]; 3 of 30537 endpoints miss, by 0.005486 ns in all
+   SIGNOFF FAIL yawl_srsce (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, levels, faults
+
+``rebuilt`` passed against run n's own views, and ``electrical`` passed at every corner. The hold miss, -2.8 ps at FF
+into the write data of bank 6, has the same cause as the insertion miss: bank 6's clock pin arrives later than in
+run m (whose worst hold, +6.8 ps at FF, was into bank 6's write data too). Both point at the bank clocks of banks 6
+and 7 in the routed tree.
+
 Not run or not finished
 -----------------------
 
-- The sign-off run on run n's databases, the views check and the rest of the own checks did not finish before this
-  record was written; their results are not recorded.
-- The timing models were not held to flat timing (``make views-check``) on run n.
+- The power part of the own checks and the scan shift had not finished when this record was written; their results
+  are not recorded.
 
 The layout is runs/route_n.png.

@@ -27,8 +27,9 @@ FF after one ECO swap. Its timing models are committed (4cfd338). But run n's ow
 clock pins of estimate banks 6 and 7 see the edge at 607.2 and 607.0 ps, against the 600 ps insertion bar that
 protects the wake path (doc/plan.rst, Clock targets; run m: 599.8 ps with the same tree). The latest flop is at
 592.2 ps and the wake path closes with +107.1 ps, but the check holds every register pin and stays as it is, so
-`make signoff` of this commit fails, and release 1.1 waits for the bank clocks to come under the bar or for the
-bar's scope to be restated in the plan with its reason.
+`make signoff` of this commit fails. Its sign-off run failed on `slack` alone: hold -2.8 ps at FF into bank 6's
+write data, 3 endpoints, from the same late bank clock. Release 1.1 waits for the bank clocks of banks 6 and 7 to
+come earlier in the tree.
 
 **The last run that ended SIGNOFF PASS, run l, is one `make signoff` from a clean checkout of commit 193e5ba (the RTL
 before the registered weight outputs) into an empty build folder** (30 checks passed, `record` among them; frozen,
@@ -161,7 +162,8 @@ Open:
 
 - Release 1.1 is not built. Run n (runs/run_n.rst) mended run m's slew miss at FF with a fanout limit before
   global routing, but the clock pins of estimate banks 6 and 7 at SS, 607.2 ps, are over the project's 600 ps
-  insertion bar, so its own checks fail. Run n's sign-off run and views check had not finished when this was written. Run n's timing
+  insertion bar, so its own checks fail, and its sign-off failed on hold at FF into bank 6 (-2.8 ps, 3 endpoints).
+  Its views check passed. Run n's timing
   models are committed, and the release run must rebuild them.
 - Detailed routing peaks at 41 to 42 GiB of the machine's 47.2 GiB at 12 threads (41.2 GiB in run n), and probes showed that neither fewer threads
   nor fewer allocator arenas lower it much (runs/run_m.rst). No router setting that does was found.
