@@ -577,6 +577,140 @@ foreach inst [$block getInsts] {
     $levels [expr {$register_latency - [latency $sram_clock]}]]
 }
 
+# SRAM-ONLY GATES
+# The loop above never passes another gate, so the eight estimate banks stop at the bank gate, which clocks nothing
+# but their own gates. The tree builder had balanced that gate's branch against the latest registers with a chain of
+# delay buffers, so the bank clock pins were the latest clock pins of the tree: in run n they were 1.2 ps after the
+# latest register on this estimate and 15.0 ps after it once routed at SS (607.2 ps against the insertion bar of
+# 600 ps), and bank 6's write data missed hold at FF by 2.8 ps. A gate whose every load is an SRAM's gate is moved up
+# the tree, through buffers only, one level a step, until its latest SRAM clock pin sees the edge at least sram_lead
+# before the latest register of the clock; sram_lead covers the 14 ps that routing added in run n. A step that brings
+# no gain is undone. A bypassed buffer left without a load is removed. The banks' gate enables lose the same time
+# and are repaired below with the rest.
+set sram_lead 30.0
+estimate_parasitics -placement
+set sram_parents [dict create]
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sram_clock [clock_pin $inst]
+  set gate [[driver_of [$sram_clock getNet]] getInst]
+  set parent [driver_of [[clock_pin $gate] getNet]]
+  if {$parent ne "" && [string match ICG* [[[$parent getInst] getMaster] getName]]} {
+    dict lappend sram_parents [[$parent getInst] getName] [sta_pin $sram_clock]
+  }
+}
+proc latest_latency {pins} {
+  set latest -1e9
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+# The loop above leaves the buffers it bypassed on the gate's net. A buffer whose output drives nothing but such
+# buffers is removed with its output net, so that neither the check below nor the wire estimate sees it.
+proc remove_dead_buffers {net} {
+  set live 0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      incr live
+      continue
+    }
+    set out_net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set out_net [$iterm getNet]
+      }
+    }
+    if {$out_net eq "" || $out_net eq "NULL" || [remove_dead_buffers $out_net]} {
+      incr live
+    } else {
+      odb::dbInst_destroy $inst
+      if {$out_net ne "" && $out_net ne "NULL"} {
+        odb::dbNet_destroy $out_net
+      }
+    }
+  }
+  return $live
+}
+proc sram_gate_only {parent} {
+  foreach iterm [$parent getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    remove_dead_buffers [$iterm getNet]
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm} {
+        continue
+      }
+      set gate [$load getInst]
+      if {![string match ICG* [[$gate getMaster] getName]]} {
+        return 0
+      }
+      foreach gate_iterm [$gate getITerms] {
+        if {[$gate_iterm isOutputSignal]} {
+          foreach sink [[$gate_iterm getNet] getITerms] {
+            if {$sink ne $gate_iterm && ![string match fakeram* [[[$sink getInst] getMaster] getName]]} {
+              return 0
+            }
+          }
+        }
+      }
+    }
+  }
+  return 1
+}
+foreach parent_name [lsort [dict keys $sram_parents]] {
+  set parent [$block findInst $parent_name]
+  if {![sram_gate_only $parent]} {
+    continue
+  }
+  set pins [dict get $sram_parents $parent_name]
+  set parent_clock [clock_pin $parent]
+  set lead [expr {[latest_latency [clock_registers clk]] - [latest_latency $pins]}]
+  set first $lead
+  set bypassed {}
+  while {$lead < $sram_lead} {
+    set driver [driver_of [$parent_clock getNet]]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set below [$parent_clock getNet]
+    $parent_clock disconnect
+    $parent_clock connect [[input_of [$driver getInst]] getNet]
+    estimate_parasitics -placement
+    set now [expr {[latest_latency [clock_registers clk]] - [latest_latency $pins]}]
+    if {$now <= $lead} {
+      $parent_clock disconnect
+      $parent_clock connect $below
+      estimate_parasitics -placement
+      break
+    }
+    lappend bypassed [$driver getInst]
+    set lead $now
+  }
+  foreach buffer $bypassed {
+    set out_net ""
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set out_net [$iterm getNet]
+      }
+    }
+    if {$out_net ne "" && $out_net ne "NULL" && [llength [$out_net getITerms]] == 1} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out_net
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "%s: %d SRAMs, latest SRAM clock %.1f ps before the latest register, clock pin moved up %d levels, now %.1f ps" \
+    $parent_name [llength $pins] $first [llength $bypassed] $lead]
+}
+
 # PORT BUFFERS
 # The flow buffers the ports before scan is stitched, so a scan input can reach a flop's SI pin and a scan output
 # can come straight from a flop. Every signal port whose net meets anything but buffers gets its own buffer beside
