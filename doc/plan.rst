@@ -299,6 +299,14 @@ and TT clock report after the tree equal run g's line for line, so the figures h
   inputs need 50 ps of hold, and 80 ps at the slow corner is about 45 ps at the fast one. Only the two delay buffers
   reach the full offset (92.2 and 94.8 ps, five and six levels up). The bank gates sit two buffer levels below the
   bank unit's gate, which gives the banks -10.6 to +9.6 ps, so their inputs take hold buffers.
+- The bank unit's gate clocks nothing but the eight bank gates, and the tree builder balances its branch against the
+  latest registers with a chain of delay buffers, so the bank clock pins were the latest clock pins of the tree. In
+  run n they were 1.2 ps after the latest register on the placement estimate and 15.0 ps after it once routed
+  (607.2 ps at SS against the insertion bar of 600 ps), and bank 6's write data missed hold at FF by 2.8 ps at
+  sign-off. A gate whose every load is an SRAM's gate is therefore moved up the tree, through buffers only, until its
+  latest SRAM clock pin sees the edge at least 30 ps before the latest register of the clock; the 30 ps cover the
+  14 ps that routing added in run n. Buffers that the step before left driving nothing are removed first. The bank
+  gates' enables lose the same time, and the repair that follows takes them up with the other setup paths.
 - Every signal port whose net meets anything but buffers gets a buffer beside its pin. The flow buffers the ports
   before scan is stitched, so a scan port can meet a flop directly. Run g buffered 12 scan ports (8 inputs and 4
   outputs), run f 15.

@@ -667,9 +667,12 @@ proc sram_gate_only {parent} {
 }
 foreach parent_name [lsort [dict keys $sram_parents]] {
   set parent [$block findInst $parent_name]
+  set before [llength [$block getInsts]]
   if {![sram_gate_only $parent]} {
     continue
   }
+  estimate_parasitics -placement
+  puts [format "%s: %d buffers that drove nothing removed" $parent_name [expr {$before - [llength [$block getInsts]]}]]
   set pins [dict get $sram_parents $parent_name]
   set parent_clock [clock_pin $parent]
   set lead [expr {[latest_latency [clock_registers clk]] - [latest_latency $pins]}]
