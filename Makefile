@@ -57,7 +57,8 @@ check-faults: $(PLACED_DB)
 # Abstract, timing models, netlists, GDS, SPEF and constraints of the routed database in VIEWS_RESULTS, written to
 # VIEWS_OUT. The check's second call must fail, because its constraints name a pin that the netlist lacks. The timing
 # models are then held to flat timing at a top with two instances, and that check must fail on a copy of the SS model
-# with the setup constraints of wgt_ready made 30 ps smaller. Last, the abstract is compared with the GDS, and the
+# with the setup constraints of wgt_ready made 100 ps smaller (in run o the model was 24.8 ps pessimistic there, so
+# 30 ps left it only 5.2 ps optimistic, inside the bar, and that copy passed). Last, the abstract is compared with the GDS, and the
 # comparison must fail on a copy with scan_out[0] moved by 0.096 um.
 # views-update copies the abstract and the timing models into views/ for commit.
 VIEWS_RESULTS ?= build/flow/results/asap7/yawl_srsce/base
@@ -73,7 +74,7 @@ views-check:
 	  VIEWS_SDC_FILES=$(abspath tests/cases/views_unmatched_pin.sdc) > /dev/null 2>&1
 	grep -q '^FAIL  views_unmatched_pin.sdc' $(VIEWS_OUT)/views_check_bad.rpt
 	$(MAKE) -C flow views-correlate VIEWS_DIR=$(abspath $(VIEWS_OUT)) NUM_CORES=$(JOBS)
-	perl -0pe 's/(pin\("wgt_ready"\).*?setup_rising;.*?values\(")([-0-9.]+)(.*?values\(")([-0-9.]+)/$$1.($$2-30).$$3.($$4-30)/se' \
+	perl -0pe 's/(pin\("wgt_ready"\).*?setup_rising;.*?values\(")([-0-9.]+)(.*?values\(")([-0-9.]+)/$$1.($$2-100).$$3.($$4-100)/se' \
 	  $(VIEWS_OUT)/yawl_srsce_SS.lib > $(VIEWS_OUT)/correlate/yawl_srsce_SS_optimistic.lib
 	! cmp -s $(VIEWS_OUT)/yawl_srsce_SS.lib $(VIEWS_OUT)/correlate/yawl_srsce_SS_optimistic.lib
 	! $(MAKE) -C flow views-correlate-model-slow VIEWS_DIR=$(abspath $(VIEWS_OUT)) NUM_CORES=$(JOBS) \

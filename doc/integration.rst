@@ -103,7 +103,10 @@ the flat top. Only the flat side takes sign-off's derates, since the model must 
 port by port, for setup and hold, at both instances. The difference is the model's slack less the flat slack, so a
 positive difference is optimism of the model, and the check fails when it exceeds the bar anywhere, when a figure is
 missing, or when a compared port has no path. A copy of the SS model with the setup constraints of ``wgt_ready`` made
-30 ps smaller must fail, and does.
+100 ps smaller must fail, and does. The edit was 30 ps until run o, whose model was 24.8 ps pessimistic at
+``wgt_ready`` (model +41.3 ps, flat +66.1 ps at SS): that copy was only 5.2 ps optimistic, inside the bar, and passed,
+so the negative run no longer showed the check failing. An edit larger than any pessimism the model shows anywhere
+makes the copy optimistic whatever the run.
 
 ``rst_n`` and ``fabric_rst_n`` are compared for setup only, since their synchronizers take them at any time.
 ``scan_en`` is held at 0 and starts no path. The unread inputs must have no path on either side. ``scan_in`` and

@@ -146,7 +146,7 @@ models to flat timing at a top with two instances of the block, port by port for
 model may never be optimistic by more than 6 ps (`flow/scripts/views_correlate.tcl`); and compares the abstract with
 the GDS: outline, every pin's layer, shape and position, and obstructions over the whole outline on every routing
 layer (`scripts/views_abstract_check.py`). Each of the three must fail on a bad input, and does in the same target:
-a constraint that names a missing pin, a model made 30 ps optimistic at `wgt_ready`, and an abstract with one pin
+a constraint that names a missing pin, a model with the setup constraints of `wgt_ready` made 100 ps smaller, and an abstract with one pin
 moved. doc/integration.rst gives the bar's derivation and the figures.
 
 ## Closed and open
