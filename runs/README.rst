@@ -254,6 +254,17 @@ clocks before the clock tree. A record of each run that decided something is bes
      - pass (sign-off drc and lvs)
      - not read
      - run_n.rst
+   * - o
+     - 98e4131, flow of 9b6e521 (the gate that clocks only the bank gates moved up the tree), ``make final`` and
+       ``make views`` from run n's placement inputs
+     - GDS, ECO SWAP PASS; own clock targets pass (latest ``clk`` register 592.7 ps at SS); views committed
+     - +14.7 ps (sign-off)
+     - not read
+     - +10.0 ps at FF into bank 1's write data (sign-off ``slack`` passed)
+     - 0 router violations
+     - not run
+     - not read
+     - run_o.rst
 
 Runs b, c and d ran side by side at four threads each. The mutants are recorded in mutants.rst.
 
