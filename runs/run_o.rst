@@ -131,6 +131,26 @@ Views check
 649df10); run again on run o's views, it fails as it should (+75.2 ps at ``wgt_ready``), the abstract check passes,
 and the copy with ``scan_out[0]`` moved fails.
 
+Own checks
+----------
+
+``JOBS=4 sh scripts/own_checks.sh`` on run o's 6_final (27 min 30 s), every check passing:
+
+.. code-block:: text
+
+   pass   clock_targets_slow: 5 items
+   pass   clock_targets_fast: 5 items
+   pass   clock_targets negative run: limits of zero fail
+   pass   cell_targets: pass  SLVT share 21.5% (28275 of 131787 cells), at most 25%;pass  flops behind a clock gate 99.9% (14625 of 14645; sources {'gate': 14625, 'port': 20}), at least 92%
+   pass   port_drivers: output ports: 201 LOGIC=8 REGISTER=193
+   pass   fourstate_reset: run without reset failed as it should
+   pass   scan_shift: 12 chains, 1219 to 1220 flops, 2504 shift cycles
+   done   power: POWER PASS idle 2.9%, partial 20.0% of full load
+   own checks: 0 errors
+
+Power at TT on the routed database with bench activity (SRAM power is an estimate from the typical-only views): full
+load 28.756 mW (cells 26.495, clock 6.019, macros 2.261), partial 5.756 mW, idle 2.058 mW.
+
 Not run
 -------
 
