@@ -638,6 +638,14 @@ Chains, their lengths and the lockup latches follow placement, so a later run ca
 Sign-off status
 ---------------
 
+Release 1.1 (commit 649df10, built by ``make release`` from a clean checkout; runs/release_1.1.rst) ends SIGNOFF
+PASS with sign-off's release bars, every own check passing and ``rebuilt`` passing against the committed views in
+the same invocation. Its worst slacks are +14.7 ps setup at SS (functional mode, register path), +95.7 ps at the
+outputs at SS, and +10.0 ps hold at FF (into bank 1's write data); the port registers lie within 33.3 ps of the mean
+arrival at SS (limit 47.05 ps), 25.6 ps at TT and 21.9 ps at FF; the worst clock edge at TT is 30.9 ps (limit
+60 ps); the latest ``clk`` register at SS is 592.7 ps (bar 600 ps). The views now committed are release 1.1's (written
+from run o, and rebuilt equal by the release run).
+
 Release 1.0 (run h, built by ``make release`` from a clean checkout) ends SIGNOFF PASS with sign-off's release bars
 (*Release 1.0: run h*). Setup and hold are met at every corner in both modes, the port registers lie within 31.6 ps
 of the mean arrival at SS (limit 47.05 ps), 25.2 ps at TT and 21.7 ps at FF, and the worst clock edge at TT is
@@ -678,13 +686,11 @@ Run m (runs/run_m.rst) builds the RTL with registered weight outputs. Its sign-o
 and its port registers lie within 34.1 ps of the mean arrival at SS. Run n (runs/run_n.rst) adds a fanout limit
 of 64 loads before global routing: no pin is over its slew limit after its ECO stage, its port registers lie within
 33.8 ps of the mean at SS and 22.6 ps at FF, and its latest ``clk`` register at SS is 607.2 ps, over the 600 ps bar.
-The views now committed are run n's.
+Run o (runs/run_o.rst) moves the gate that clocks only the bank gates up the tree, which brings the bank clock pins
+to at most 580.6 ps and the latest register to 592.7 ps; release 1.1 repeats it.
 
 Open items: the pending list is empty. What no run has covered, and what the views leave out, is listed below.
 
-- Release 1.1, built and signed off from a clean checkout with the registered weight outputs, does not exist yet.
-  Run n mended run m's slew at FF; its latest ``clk`` register at SS, 607.2 ps, must first come under the 600 ps
-  insertion bar (runs/run_n.rst).
 - No SoC top has read the views. The views check builds its own top with two instances, in OpenSTA only.
 - The timing models cover the functional mode. With ``scan_en`` at 1 only the latest clock-to-output time remains,
   so shift-mode hold at the outputs must be timed flat, and a SoC must read the kit's clock-gate libraries without

@@ -265,6 +265,16 @@ clocks before the clock tree. A record of each run that decided something is bes
      - not run
      - not read
      - run_o.rst
+   * - release 1.1
+     - 98e4131, commit 649df10, one ``make release JOBS=8 SIGNOFF_JOBS=8`` from a clean checkout into an empty folder
+     - SIGNOFF PASS with the release bars, every own check passing; final DEF and views equal to run o's
+     - +14.7 ps (sign-off)
+     - not read
+     - +10.0 ps at FF (sign-off)
+     - 0 router violations
+     - pass (sign-off drc and lvs)
+     - 131,805 placed, 16,759
+     - release_1.1.rst
 
 Runs b, c and d ran side by side at four threads each. The mutants are recorded in mutants.rst.
 

@@ -7,37 +7,25 @@ Section type 6 channel information from the fronthaul can replace a UE's local e
 on ASAP7 at 1.0625 GHz (941 ps) with eight 256x128 estimate banks and two 64x28 delay-domain buffers, on a die of
 265.572 x 192.24 um fixed at RTL freeze.
 
-![routed layout of release 1.0 (run h)](runs/route.png)
+![routed layout of release 1.1 (the release run repeats run o)](runs/route_o.png)
 
-**Release 1.0 of yawl_srsce is signed off: SIGNOFF PASS with the release bars** (runs/release_1.0.rst). Run h, the
-release run, was built by `make release` from a clean checkout of commit f086ef5 into an empty build folder: the flow to the GDS, the project's
-own checks, the hand-off views and their check, and `signoff run signoff/yawl_srsce.toml --release`, with no flow
-step repeated or done by hand. That sign-off failed only on `rebuilt`, since the committed timing models were run
-g's; with run h's views committed (3ff87b2), `signoff run signoff/yawl_srsce.toml --release` on the same databases
-ended SIGNOFF PASS (30 checks passed; frozen, antenna, levels and faults not applicable). Every sign-off check in
-both modes at SS, TT and FF passes, DRC and LVS among them, the own checks pass, and the pending list is empty.
+**Release 1.1 of yawl_srsce is signed off: SIGNOFF PASS with the release bars** (runs/release_1.1.rst). Release 1.1 is
+commit 649df10, built by one `make release JOBS=8 SIGNOFF_JOBS=8` from a clean checkout into an empty build folder,
+with nothing repeated or done by hand: the flow to the GDS, the project's own checks, the hand-off views with their
+checks, and `signoff run signoff/yawl_srsce.toml --release`, which ended SIGNOFF PASS (30 checks passed; frozen,
+antenna, levels and faults not applicable) with `rebuilt` passing in the same invocation: the committed views, written
+from run o (runs/run_o.rst), equal the rebuilt ones to the byte. Every own check passed and the pending list is empty.
 
-**Since release 1.0, every weight output comes straight from a register, and release 1.1 is not yet built.** The
-weight stream's payload now leaves a head register and `wgt_valid` a valid register gated only by the core reset,
-instead of a multiplexer of two ring entries (doc/interface.rst, Output drivers). Run m built that RTL (runs/run_m.rst)
-and failed sign-off's `electrical` check at FF on one 126-load decode net in the bank array (328.7 ps against the
-320 ps slew limit). The global route stage now holds every net to 64 loads before its repair (3673c79), and run n, one
-clean `make final` and `make views` of that commit (runs/run_n.rst), routed with no pin over the slew limit at SS or
-FF after one ECO swap. Its timing models are committed (4cfd338). But run n's own clock check missed at SS: the
-clock pins of estimate banks 6 and 7 see the edge at 607.2 and 607.0 ps, against the 600 ps insertion bar that
-protects the wake path (doc/plan.rst, Clock targets; run m: 599.8 ps with the same tree). The latest flop is at
-592.2 ps and the wake path closes with +107.1 ps, but the check holds every register pin and stays as it is, so
-`make signoff` of this commit fails. Its sign-off run failed on `slack` alone: hold -2.8 ps at FF into bank 6's
-write data, 3 endpoints, from the same late bank clock. Release 1.1 waits for the bank clocks of banks 6 and 7 to
-come earlier in the tree.
+Since release 1.0, every weight output comes straight from a register (doc/interface.rst, Output drivers; 8 of 201
+output ports stay behind a reset or ready gate, each listed with its reason), the timing models are held to flat
+timing at a two-instance top and the abstract to the GDS (doc/integration.rst), no net keeps more than 64 loads
+before global routing (3673c79), and the gate that clocks only the estimate banks' gates is moved up the tree
+(9b6e521): in run n the bank clock pins were the latest of the tree, 607.2 ps at SS against the project's 600 ps
+insertion bar, and bank 6's write data missed hold at FF by 2.8 ps; in release 1.1 the latest `clk` register is at
+592.7 ps, the bank clock pins at most 580.6 ps, and the worst hold +10.0 ps at FF.
 
-**The last run that ended SIGNOFF PASS, run l, is one `make signoff` from a clean checkout of commit 193e5ba (the RTL
-before the registered weight outputs) into an empty build folder** (30 checks passed, `record` among them; frozen,
-antenna, levels and faults not applicable) with every own check passing, in 2 h 58 min (runs/rebuild_k.rst). It
-reproduced run k to the byte in its route guides, routing violations, ECO swaps and views.
-
-Release 1.0 is commit 3ff87b2: the design, constraints, flow and sign-off configuration of f086ef5, from which run h
-was built, with run h's committed views. Between the two, only tests, a run record, the views and the
+Release 1.0 (runs/release_1.0.rst) is commit 3ff87b2: the design, constraints, flow and sign-off configuration of
+f086ef5, from which run h was built, with run h's committed views; it ended SIGNOFF PASS with the release bars. Between the two, only tests, a run record, the views and the
 placement-check guard of `flow/Makefile` changed. Release 1.0 predates the fix of the tree stage's port-register
 order (525c933), which made rebuilds repeat, so a rebuild of 3ff87b2 is not shown to repeat run h. RTL was frozen at
 89283ce (runs/README.rst); the registered weight outputs (98e4131) are the one change after it, made for the timing
@@ -45,26 +33,26 @@ of the hand-off views and reviewed first (doc/design_review.rst).
 
 ## Targets and results
 
-All figures are from run l, the last run that ended SIGNOFF PASS (one `make signoff` from a clean checkout of commit
-193e5ba, runs/rebuild_k.rst, with the RTL before the registered weight outputs), at `MAC_LANES` = 1. Run m's figures,
-with the registered weight outputs, are in runs/run_m.rst. Release 1.0's figures (run h) are in runs/release_1.0.rst.
+All figures are from the release 1.1 run (one `make release` from a clean checkout of commit 649df10,
+runs/release_1.1.rst), at `MAC_LANES` = 1. Run l's (the last pass before the registered weight outputs) are in
+runs/rebuild_k.rst and release 1.0's (run h) in runs/release_1.0.rst.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | 64-PRB symbol, full load, to finished weights | at most 75,000 cycles (82,000 at one lane) | 55,823 cycles | bench `test=workload`, sign-off |
 | 256-PRB symbol | within the 500 us slot | about 151,900 cycles (143 us) | bench `test=prb256`, sign-off |
 | wake, first SRS beat offered to its acceptance | at most 4 cycles | 3 cycles | bench `test=workload`, sign-off |
-| setup with OCV | met at every corner | +11.3 ps at SS, +109.1 ps at TT, +159.1 ps at FF (functional mode; output paths at each corner, +13.2 ps register to register at SS); shift mode +892.9 ps | sign-off |
-| hold | met at every corner | +9.7 ps at FF, +22.1 ps at TT, +42.6 ps at SS, both modes | sign-off |
-| clock slew at TT | at most 60 ps (kit) | 24.1 ps | sign-off |
-| port registers from the mean clock arrival | within 47.05 ps at every corner | 29.8 ps at SS, 24.0 ps at TT, 21.0 ps at FF (577 registers) | sign-off |
-| SLVT share of cells | at most 25% | 22.0% of the routed cells | `scripts/cell_targets.py` |
+| setup with OCV | met at every corner | +14.7 ps at SS, +166.3 ps at TT, +232.9 ps at FF (functional mode; outputs +95.7 ps at SS); shift mode +888.2 ps | sign-off |
+| hold | met at every corner | +10.0 ps at FF, +24.7 ps at TT, +32.0 ps at SS, both modes | sign-off |
+| clock slew at TT | at most 60 ps (kit) | 30.9 ps | sign-off |
+| port registers from the mean clock arrival | within 47.05 ps at every corner | 33.3 ps at SS, 25.6 ps at TT, 21.9 ps at FF (432 registers) | sign-off |
+| SLVT share of cells | at most 25% | 21.5% of the routed cells | `scripts/cell_targets.py` |
 | flops behind clock gates | at least 92% | 99.9% of the routed flops | `scripts/cell_targets.py` |
-| idle standard-cell power | at most 12% of full load | 2.9% (0.78 of 28.80 mW; routed, extracted; SRAM power is an estimate) | `tests/power/run.sh` |
-| partial-load power | at most 40% of full load | 20.0% of 28.80 mW (as above) | `tests/power/run.sh` |
-| static IR drop per rail | at most 2% | 1.67% on VSS (11.7 mV), 1.06% on VDD (estimates: SRAM power from typical-only views) | sign-off `ir` |
+| idle standard-cell power | at most 12% of full load | 2.9% (0.769 mW of the full load's 26.495 mW standard-cell power; routed, extracted; SRAM power is an estimate) | `tests/power/run.sh` |
+| partial-load power | at most 40% of full load | 20.0% (5.756 of 28.756 mW, as above) | `tests/power/run.sh` |
+| static IR drop per rail | at most 2% | 1.66% on VSS (11.6 mV), 1.05% on VDD (7.36 mV) (estimates: SRAM power from typical-only views) | sign-off `ir` |
 | die area | at most 51,054 um2 | 51,054 um2 (265.572 x 192.24 um) | sign-off `goals` |
-| cells | about 50,000 placed (estimate) | 132,458 placed (115,279 logic cells), at `MAC_LANES` = 1 | sign-off `size` |
+| cells | about 50,000 placed (estimate) | 131,805 placed (114,576 logic cells), at `MAC_LANES` = 1 | sign-off `size` |
 
 SRAM delays and power rest on the typical-only macro views, so every figure that includes them (power, IR drop, the
 SRAM arcs of the timing models) is an estimate.
@@ -101,26 +89,27 @@ check in both modes. An own check that misses writes its figure into signoff/pen
 fails the target. `make release` does the same with sign-off's release bars (`--release`), where nothing may be
 open. `JOBS` sets the threads of the flow stages and own checks, and `SIGNOFF_JOBS` those of the sign-off run.
 
-The last full run, run l (runs/rebuild_k.rst), was `make signoff JOBS=8 SIGNOFF_JOBS=8` from a clean checkout of
-commit 193e5ba into an empty folder, on a machine with 15 cores and 47 GB, in one invocation with nothing done by
-hand. Its stages took:
+The last full run, release 1.1's (runs/release_1.1.rst), was `make release JOBS=8 SIGNOFF_JOBS=8` from a clean
+checkout of commit 649df10 into an empty folder, on a machine with 15 cores and 47.2 GiB, in one invocation with
+nothing done by hand. Its steps took (GNU time of each ORFS step, `make stage-times`):
 
 | stage | time | peak memory | threads |
 | --- | --- | --- | --- |
-| synthesis to placement, with its check and report | 22 min | 2.4 GB | 8 |
-| clock tree with its repair | 14 min | 3.1 GB | 6 |
-| hold mending and the TT clock report | 6 min | | 4, 8 |
-| global routing with repair | 21 min (67 in run f) | 4.5 GB | 8 |
-| detailed routing | 1 h 5 min | 44.2 GB | 12 |
-| fill cells and the ECO stage (extraction and threshold-voltage swaps) | 3 min | | 8 |
-| fill, extraction, GDS | 5.5 min | 4.8 GB | 8 |
-| hand-off views and their check | 3 min | | 3 sessions of 8 |
-| own checks, beside the views and sign-off | 42 min | | 8 |
-| sign-off run | 31 min | | 8 |
+| synthesis | 2 min | 0.9 GiB | 8 |
+| floorplan and placement, with the placement check and report | about 12 min | 2.2 GiB | 8 |
+| clock tree with its repair | 11.6 min | 2.9 GiB | 6 |
+| hold mending and the TT clock report | 3 min | | 4, 8 |
+| global routing with repair | 13.1 min | 4.2 GiB | 8 |
+| detailed routing | 55.4 min | 42.1 GiB | 12 |
+| fill cells, the ECO stage, fill and GDS | 2 min | 1.2 GiB | 8 |
+| final report (extraction) | 4.8 min | 4.5 GiB | 8 |
+| hand-off views and their checks | about 8 min | | 3 sessions of 8 |
+| own checks, beside the views and sign-off | 48 min | | 8 |
+| sign-off run | about 35 min | | 8 |
 
-The GDS came 2 h 15 min after the empty folder, and the whole command took 2 h 58 min. Run k, the run before it on
-the same machine, took 2 h 28 min to the GDS with the same results (its detailed routing took 1 h 21 min); release
-1.0 (run h) took 3 h 33 min on the earlier machine (runs/release_1.0.rst).
+The GDS came 1 h 47 min after the empty folder, and the whole command took 2 h 34 min. Run l, on an earlier machine
+of the same kind, took 2 h 58 min (runs/rebuild_k.rst); run n, on a slower one, 3 h 41 min to the GDS
+(runs/run_n.rst).
 
 The tree is pinned at 6 threads (`CTS_CORES`), hold mending at 4 (`MEND_CORES`) and detailed routing at 12
 (`ROUTE_CORES`), so that a rebuild repeats; at 14 threads detailed routing peaked at 46 GB of the machine's 48 in
@@ -151,26 +140,23 @@ moved. doc/integration.rst gives the bar's derivation and the figures.
 
 ## Closed and open
 
-Closed: every target of the table above for the RTL before the registered weight outputs; sign-off of release 1.0
-with the release bars; SIGNOFF PASS in one `make signoff` from a clean checkout (run l), which repeats run k to the
-byte in its views and its route guides; every output port driven from a register or from a register and its domain's
-reset (`scripts/port_drivers.py` in the own checks); timing models that carry the derates and each output's earliest
-and latest time, held to flat timing at a two-instance top; the abstract compared with the GDS, with its obstructions
-over the whole outline; and shift-mode view constraints with sign-off's reference pins. The pending list is empty.
+Closed: every target of the table above, in release 1.1 (one `make release` of 649df10 from a clean checkout, SIGNOFF
+PASS with the release bars, every own check passing); sign-off of release 1.0 with the release bars; every output
+port driven from a register or from a register and its domain's reset (`scripts/port_drivers.py` in the own checks);
+timing models that carry the derates and each output's earliest and latest time, held to flat timing at a
+two-instance top; the abstract compared with the GDS, with its obstructions over the whole outline; shift-mode view
+constraints with sign-off's reference pins; and a release run whose rebuilt views equal the committed ones to the
+byte. The pending list is empty.
 
 Open:
 
-- Release 1.1 is not built. Run n (runs/run_n.rst) mended run m's slew miss at FF with a fanout limit before
-  global routing, but the clock pins of estimate banks 6 and 7 at SS, 607.2 ps, are over the project's 600 ps
-  insertion bar, so its own checks fail, and its sign-off failed on hold at FF into bank 6 (-2.8 ps, 3 endpoints).
-  Its views check passed. Run n's timing
-  models are committed, and the release run must rebuild them.
-- Detailed routing peaks at 41 to 42 GiB of the machine's 47.2 GiB at 12 threads (41.2 GiB in run n), and probes showed that neither fewer threads
+- Detailed routing peaks at 41 to 42 GiB of the machine's 47.2 GiB at 12 threads (42.1 GiB in release 1.1), and probes showed that neither fewer threads
   nor fewer allocator arenas lower it much (runs/run_m.rst). No router setting that does was found.
 - The SRAM macros have typical views only, so the SRAM part of power, IR drop and the timing models is an estimate.
 - No SoC top has read the views. The timing models cover the functional mode, and shift-mode hold at the outputs
   must be timed flat (doc/integration.rst).
-- Repeatability: runs k and l, on one machine, gave equal route guides and views. A rebuild with another OpenROAD
+- Repeatability: runs k and l, on one machine, gave equal route guides and views, and the release 1.1 run gave
+  run o's final DEF and views to the byte. A rebuild with another OpenROAD
   build or other thread counts was not tried, and need not give the same databases.
 
 ## Tools
