@@ -96,7 +96,7 @@ ci:
 
 # FULL SIGN-OFF
 # From a clean checkout: the flow to the GDS, then two lanes side by side: the project's own checks on the routed
-# database (a miss becomes a row in signoff/pending and fails the target), and the hand-off views with their check,
+# database (a miss becomes a row in tb/pending and fails the target), and the hand-off views with their check,
 # which sign-off compares with the committed ones, followed by every sign-off check in both modes.
 # RECORD=--record renews runs/signoff.csv. make release does the same with sign-off's release bars, where nothing may
 # be open. SIGNOFF_JOBS sets the sign-off run's cores (default JOBS).

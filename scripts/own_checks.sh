@@ -1,5 +1,5 @@
 #!/bin/sh
-# The project's own checks on the routed database. A measured miss becomes a row in signoff/pending under the check's
+# The project's own checks on the routed database. A measured miss becomes a row in tb/pending under the check's
 # key, and a row whose check passes is removed. A check that cannot run, or whose negative run does not fail, stops
 # the script with exit status 1. CHECK_STAGE names another routed database of the flow than 6_final.
 set -u
@@ -107,7 +107,7 @@ esac
 # POWER AT TT
 # Idle, partial and full load from the bench's activity on the routed netlist with extracted parasitics. The script
 # writes its own rows (power_idle_ratio, power_partial_ratio) when a ratio misses.
-THREADS=$jobs sh tests/power/run.sh "$final_db" --pending signoff/pending > "$log_dir/power.log" 2>&1
+THREADS=$jobs sh tests/power/run.sh "$final_db" --pending tb/pending > "$log_dir/power.log" 2>&1
 verdict=$(grep '^POWER PASS\|^POWER OPEN\|^POWER FAIL' "$log_dir/power.log" | tail -1)
 case "$verdict" in
   "POWER PASS"*|"POWER OPEN"*) echo "done   power: $verdict" ;;

@@ -1,4 +1,4 @@
-# Sets or clears one of the project's own rows in signoff/pending. Keys of the project's own checks have no colon,
+# Sets or clears one of the project's own rows in tb/pending. Keys of the project's own checks have no colon,
 # so that they never stand for a sign-off check. Other rows are kept as they are.
 import argparse
 import sys
@@ -7,7 +7,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("action", choices=["set", "clear"])
 parser.add_argument("key")
 parser.add_argument("text", nargs="?", default="")
-parser.add_argument("--file", default="signoff/pending")
+parser.add_argument("--file", default="tb/pending")
 arguments = parser.parse_args()
 
 if ":" in arguments.key or not arguments.key.strip() or any(space in arguments.key for space in " \t"):

@@ -85,7 +85,7 @@ clock report after the tree, and the ECO stage after routing), then two lanes si
 on the routed database (`scripts/own_checks.sh`: clock insertion and port-register spread at both corners,
 utilization, SLVT share, flops behind gates, the four-state reset run, a scan shift through every chain, and power at
 TT for idle, partial and full load), and the hand-off views with their check followed by `signoff run` with every
-check in both modes. An own check that misses writes its figure into signoff/pending under a key without a colon, and
+check in both modes. An own check that misses writes its figure into tb/pending under a key without a colon, and
 fails the target. `make release` does the same with sign-off's release bars (`--release`), where nothing may be
 open. `JOBS` sets the threads of the flow stages and own checks, and `SIGNOFF_JOBS` those of the sign-off run.
 
