@@ -276,7 +276,9 @@ clocks before the clock tree. A record of each run that decided something is bes
      - 131,805 placed, 16,759
      - release_1.1.rst
 
-Runs b, c and d ran side by side at four threads each. The mutants are recorded in mutants.rst.
+Runs b, c and d ran side by side at four threads each. The mutants are recorded in mutants.rst. Where the cells of
+release 1.1 sit, by unit and by class, is recorded in cells_1.1.rst (``scripts/cell_breakdown.py`` on run o's routed
+database, and synthesis with every module as its own level).
 
 RTL freeze
 ----------
