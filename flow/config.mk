@@ -81,9 +81,19 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/pre_legalize.tcl
 
 # TIMING REPAIR
 export SETUP_SLACK_MARGIN = 0
-# Run e met hold by 10 ps in the flow and missed it by up to 12 ps at sign-off (bank and SRS inputs), which
-# extracts afresh; slews over the Liberty limit (0.337 ns against 0.32) were left after global-route repair.
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to a margin of each path class's own, because the wire estimates before routing miss sign-off by
+# different amounts by class. On run o, routed and read per corner, the flow's hold equalled sign-off's near the
+# margin on every class; on the placement estimate it was optimistic by up to 15 ps at SRAM and input ports near the
+# margin, and by under 10 ps on register paths. The resizer repairs every class to HOLD_SLACK_MARGIN after the tree
+# and after global routing, which is what global routing's estimate needs on shift paths inside one leaf (4.9 ps, plus
+# 3), and a larger common margin there would buffer shift paths that need none. Hold mending then takes each class to
+# its own margin on the tree's estimate: the worst optimism within 10 ps of the former 20 ps margin, plus 3 ps, and
+# never below HOLD_SLACK_MARGIN. Gate enables and output ports never came near it and keep 20 ps. The crossings and
+# scan inputs carry their own margin in the flow's constraints.
+export HOLD_SLACK_MARGIN = 8
+export HOLD_CLASS_MARGINS = shift_leaf 9 shift_gate 13 shift_gates 9 leaf 8 gate 11 gates 11 sram_input 19 \
+  sram_output 8 input 19 scan_input 8 crossing 8 lockup 8 enable 20 output 20
+# Slews over the Liberty limit (0.337 ns against 0.32) were left after global-route repair in run e.
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 10
 

@@ -1,8 +1,9 @@
 # HOLD ENDPOINTS LEFT BY REPAIR
-# The resizer's hold repair after the tree stops with endpoints still inside the margin (RSZ-0064). In run g's
-# first tree they were the crossings into the shadow registers, register-interface inputs and scan inputs, up to
-# 40 ps short at FF with setup slack to spare. Each such endpoint gets a buffer of its own in front of the pin,
-# round after round, as long as its setup slack stays above setup_reserve.
+# The resizer's repair after the tree holds every path to the common margin (HOLD_SLACK_MARGIN). Each path class has a
+# margin of its own (HOLD_CLASS_MARGINS), and an endpoint still inside its class margin gets a buffer of its own in
+# front of the pin, round after round, as long as its setup slack stays above setup_reserve. In run g's first tree
+# these were the crossings into the shadow registers, register-interface inputs and scan inputs, up to 40 ps short at
+# FF with setup slack to spare.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(LAYER_PARASITICS_FILE)
@@ -13,22 +14,35 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 estimate_parasitics -placement
+source [file join [file dirname [info script]] path_class.tcl]
 
-set margin $::env(HOLD_SLACK_MARGIN)
+set margins [dict create {*}$::env(HOLD_CLASS_MARGINS)]
+set widest [tcl::mathfunc::max {*}[dict values $margins]]
 set setup_reserve 100.0
 set mend_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set block [ord::get_db_block]
 set inserted 0
 for {set round 0} {$round < 8} {incr round} {
-  set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1 \
+  set paths [find_timing_paths -path_delay min -slack_max $widest -group_path_count 1000000 -endpoint_path_count 1 \
     -unique_paths_to_endpoint]
-  puts [format "round %d: %d endpoints within %s ps, worst hold %.1f ps" $round [llength $paths] $margin \
-    [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0}]]
   # The paths go stale once anything else is timed, so their endpoints are taken first.
   set ends {}
+  set short [dict create]
+  set worst ""
   foreach path $paths {
-    lappend ends [get_property $path endpoint]
+    set class [path_class $path]
+    if {![dict exists $margins $class]} {
+      error "hold mending: no margin for class $class"
+    }
+    set slack [get_property $path slack]
+    if {$slack < [dict get $margins $class]} {
+      lappend ends [get_property $path endpoint]
+      dict incr short $class
+      set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+    }
   }
+  puts [format "round %d: %d endpoints within their class margin (%s), worst hold %s ps" $round [llength $ends] \
+    $short [expr {$worst eq "" ? "-" : [format %.1f $worst]}]]
   set iterms {}
   foreach pin $ends {
     if {[get_property $pin slack_max] >= $setup_reserve} {
@@ -44,7 +58,13 @@ for {set round 0} {$round < 8} {incr round} {
     $iterm connect $inner
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
-    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    # At the pin, not at the cell's origin: a bank's origin lies up to its height from its pins, and a buffer placed
+    # there put a 23 fF wire in front of bank 0's ce_in (-79 ps of setup at SS).
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr inserted
     incr mended

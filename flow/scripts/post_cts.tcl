@@ -943,7 +943,12 @@ if {$delayed} {
 lassign [port_offsets $port_pins $all_mean] worst worst_pin
 puts [format "port registers delayed: %d, worst %.1f ps from the mean (%s)" $delayed $worst $worst_pin]
 
+# SCAN ORDER
+source [file join [file dirname [info script]] scan_order.tcl]
+scan_order_by_leaf
+
 # REPAIR
+# Every path is repaired to HOLD_SLACK_MARGIN here; hold mending on the saved tree takes each class to its own margin.
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
