@@ -202,3 +202,51 @@ payload in every cycle with ``wgt_valid`` high. It also placed small sketches of
      - The interface specification defines the payload only while ``wgt_valid`` is high.
      - the bench compares the payload only on accepted beats; the review's cycle model
 
+
+Review of the delay lines of alternate polarity
+-----------------------------------------------
+
+Release 1.2 changes one unit's microarchitecture: every step of each butterfly's delay line stores its sample
+inverted, and the feedback tap is inverted back when the line has an odd number of steps (``srsce_sdf_butterfly``).
+The review had the specification and the change only. It compared the old and new butterfly cycle by cycle in Icarus
+at every line length (1 to 32), 200,000 cycles each with random samples biased to saturation and rounding ties,
+random clear pulses, framed and random combine, and found no difference in data or tag. A bounded proof from any
+starting state (Yosys ``sat``) showed equal outputs from step DELAY + 3 on for lengths 1, 2 and 32, and the same proof
+one step earlier failed as it should.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A copy between two lines' registers is now a direct wire from ``QN`` to ``D``. At FF with zero skew, 8 ps
+       uncertainty and 5% derate it has 14.3 to 19.6 ps of hold slack, where the copy through an inverter had 19.4 to
+       22.9 ps. Under the former flat 20 ps repair margin each of the 2,166 copies would take a buffer, and the saving
+       would be lost after the tree.
+     - medium
+     - The flow repairs hold to a margin for each path class, derived from the difference between the flow's and
+       sign-off's slack (doc/plan.rst, Hold margins). Register copies inside one leaf take 8 ps.
+     - run p (runs/run_p.rst): hold buffers by path class after the tree and after routing, and sign-off ``slack``
+       at FF in both modes
+   * - D2
+     - The data line has no clear. Started from the same raw bits (all zeros in a two-state simulator), the old and
+       the new line differ at the output for the first DELAY + 2 cycles, with tag ``00``.
+     - low
+     - None needed: the tag line is cleared as before, and a sample tagged ``00`` is a filler that no later stage
+       uses. Registers power up unknown in both designs.
+     - four-state Icarus run from power-up (``tests/fourstate``); bench runs from reset (``make test``)
+   * - D3
+     - The cell saving might come from a buffer-removal step rather than from the change: mapped with the stock
+       script, ABC builds a direct ``QN`` to ``D`` copy as a buffer.
+     - low
+     - The saving is counted in the placed netlist, after synthesis buffers are removed at the floorplan.
+     - runs/synth_mapping.rst (2,027 fewer synthesized cells); inverters that feed only register D pins, counted by
+       scripts/cell_breakdown.py on run p's placed database
+
+The review did not examine scan shift on a real netlist or sign-off's equivalence check on it, which the release run
+covers (``gatesim``, ``equiv``, ``rtl`` and the own ``scan_shift`` check).

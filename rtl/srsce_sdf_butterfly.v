@@ -15,10 +15,16 @@ module srsce_sdf_butterfly #(
   // DELAY LINE
   // Stored differences are kept unrounded; they only leave through the output
   // rounding, so the sum and difference need no rounding inside the loop.
+  // Each step of the line stores its sample inverted. The scan flops have only
+  // an inverted output, so a copy between them then needs no inverter, and the
+  // last position is inverted back when DELAY - 1 is odd.
+  localparam INVERTED = (DELAY - 1) % 2;
+
   reg [DELAY*38-1:0] line_data;
   reg [DELAY*2-1:0]  line_tag;
 
-  wire [37:0] feedback = line_data[DELAY*38-1 -: 38];
+  wire [37:0] line_last = line_data[DELAY*38-1 -: 38];
+  wire [37:0] feedback = INVERTED ? ~line_last : line_last;
   wire [1:0]  feedback_tag = line_tag[DELAY*2-1 -: 2];
 
   wire signed [18:0] feedback_real = feedback[18:0];
@@ -51,7 +57,7 @@ module srsce_sdf_butterfly #(
       end
     end else begin : g_shift
       always @(posedge clk) begin
-        line_data <= {line_data[(DELAY-1)*38-1:0], line_in};
+        line_data <= {~line_data[(DELAY-1)*38-1:0], line_in};
         if (clear) begin
           line_tag <= {(DELAY*2){1'b0}};
         end else begin
