@@ -25,9 +25,13 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-# The stock ABC script maps each cone without a delay target and left the multiplier slices as ripple chains
-# (-193 ps after global placement). The area script runs map against the clock and placed at +24 ps.
+# The stock speed script left the multiplier slices as ripple chains (-368 ps after global placement), and the
+# stock area script maps every cone for least delay (120,459 cells). Our script maps against a target of 600 ps,
+# which leaves the period less clock-to-output, setup, uncertainty, derate and wire: 104,475 cells, and +10.8 ps
+# after global placement against -0.3 ps.
 export ABC_AREA = 1
+export SYNTH_SCRIPT = $(FLOW_DIR)/scripts/synth.tcl
+export ABC_TARGET_PS = 600
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 100000000
 # The sine, twiddle, rotation and reciprocal tables are ROMs that become logic. The largest
@@ -51,12 +55,12 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
 # stalled on one solver endpoint (900 passes at -380 ps) on the first full netlist. Placement repairs
 # and buffers with real wire lengths.
 export REMOVE_ABC_BUFFERS = 1
-# Core fixed from the first synthesis of the full RTL (14,607 um2 of cells and 11,411 um2 of
-# macros at 53 percent): 261.252 x 187.92 um, 1.39 to 1. The height is a multiple of 2.16 um so
-# that banks flush with the north edge sit on the M4 pitch and the row grid. The die adds 2.16 um
-# on every side.
-export DIE_AREA = 0 0 265.572 192.24
-export CORE_AREA = 2.16 2.16 263.412 190.08
+# Core from the synthesis of the release 1.2 RTL (12,542 um2 of cells and 11,411 um2 of macros at
+# 53 percent): 252.072 x 179.28 um, 1.41 to 1. The height is a multiple of 2.16 um so that banks
+# flush with the north edge sit on the M4 pitch and the row grid, and the width a multiple of the
+# 0.054 um site. The die adds 2.16 um on every side.
+export DIE_AREA = 0 0 256.392 183.6
+export CORE_AREA = 2.16 2.16 254.232 181.44
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
