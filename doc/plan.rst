@@ -380,6 +380,63 @@ Run f's tree, routed and extracted with the metal fill, put the port registers a
 their mean of 543.2 ps), and setup closed at +11.55 ps at SS (runs/route_f.rst). Run g's routed figures are in its
 run record.
 
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired three times, each time on estimated wires: by the resizer and then by hold mending after the
+tree, and by the resizer after global routing. Each path class takes the margin that its estimate needs against
+sign-off, which extracts the routed layout afresh and times it with 8 ps of hold uncertainty and 5% OCV.
+
+We measured that need on run o, whose routed database is release 1.1's, with ``flow/scripts/hold_correlate.tcl``:
+the flow's hold slack at FF against sign-off's on the same endpoints, the worse of the two modes. Routed, with the
+flow's own extraction read for each corner, the flow equals sign-off on every class near the margin, so the whole
+margin covers the estimates before routing. Their optimism grows with slack, because an estimate that overstates
+a net's capacitance also slows its driver, and only the endpoints that a margin decides count. A class's margin is
+therefore its worst optimism among the endpoints within 10 ps of the former 20 ps margin, plus 3 ps, rounded up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - optimism near the margin, tree estimate
+     - margin after the tree
+   * - shift, one leaf
+     - 5.5 ps
+     - 9 ps
+   * - shift, two leaves of one gate
+     - 9.1 ps
+     - 13 ps
+   * - shift, two gates
+     - 5.7 ps
+     - 9 ps
+   * - functional, one leaf
+     - 1.8 ps
+     - 8 ps
+   * - functional, one gate or two gates
+     - 7.8 and 7.9 ps
+     - 11 ps
+   * - SRAM inputs
+     - 15.1 ps
+     - 19 ps
+   * - input ports
+     - 15.2 ps
+     - 19 ps
+   * - scan inputs, crossings
+     - -13.8 and -4.2 ps
+     - 8 ps
+   * - gate enables, output ports
+     - none within 30 ps
+     - 20 ps
+
+The resizer repairs every path to 8 ps (``HOLD_SLACK_MARGIN``) after the tree and after global routing, and hold
+mending then takes each class to its own margin (``HOLD_CLASS_MARGINS``). The 8 ps are what global routing's
+estimate needs on the shift paths inside one leaf (4.9 ps, plus 3). A class whose global-route estimate needs
+more (SRAM inputs 17.0 ps, functional paths between two gates 10.1 ps) is held by its margin after the tree, which
+was measured against sign-off directly and so covers what global routing, detailed routing and the ECO stage
+change. The crossings and scan inputs carry 15 and 40 ps of their own in the flow's constraints, which leave them
+pessimistic near the margin. Hold mending keeps 100 ps of setup slack at SS for each buffer it adds, so SRS input
+registers with less stay between 8 ps and their margin; the SRS inputs were at most 5.2 ps optimistic near it.
+
 Clock targets
 ~~~~~~~~~~~~~
 
@@ -508,15 +565,17 @@ Floorplan
 ---------
 
 The outline is about 1.4 wide to 1 tall at 53% starting utilization (standard cells of the first synthesis plus
-macros, over the core), fixed at RTL freeze. The first full synthesis gave 14,607 um2 of standard cells, and the
-macros take 8 x 16.72 x 84 + 2 x 14.63 x 6 = 11,411 um2, so the core is (14,607 + 11,411) / 0.53 = 49,091 um2. At
-1.4 to 1 that is 262 x 187 um. We snap it to 261.252 x 187.92 um: the height is a whole number of 2.16 um row pairs,
-so banks flush with the north edge sit on the M4 pitch, and the width is a whole number of 0.054 um sites. The die
-adds a 2.16 um margin on every side (265.572 x 192.24 um).
+macros, over the core), fixed at RTL freeze. The synthesis of the release 1.2 RTL gives 12,542 um2 of standard cells
+(102,448 cells), and the macros take 8 x 16.72 x 84 + 2 x 14.63 x 6 = 11,411 um2, so the core is
+(12,542 + 11,411) / 0.53 = 45,196 um2. At 1.4 to 1 that is 251.5 x 179.7 um. We snap it to 252.072 x 179.28 um
+(1.41 to 1, 53.0%): the height is a whole number of 2.16 um row pairs, so banks flush with the north edge sit on the
+M4 pitch, and the width is a whole number of 0.054 um sites. The die adds a 2.16 um margin on every side
+(256.392 x 183.6 um, 47,074 um2). Releases 1.0 and 1.1 had a core of 261.252 x 187.92 um from the first synthesis
+(14,607 um2 of standard cells).
 
 - The eight banks stand in a row along the north edge, flush with the north-east corner, in face-to-face pairs (MY on
   the left, R0 on the right) around a 10 um pin channel, with the pairs back to back. The row is
-  4 x (2 x 16.72 + 10) = 173.76 um wide and leaves an 87.5 um pocket in the north-west.
+  4 x (2 x 16.72 + 10) = 173.76 um wide and leaves a 78.3 um pocket in the north-west.
 - Each pin channel has a partial blockage of 50% density, so that the bank's clock gate and some hold buffers can
   stand by the pins while half the area stays free.
 - The two 64x28 buffers stand in that pocket beside the transform pipeline, 10 um in from the west edge of the core
@@ -747,9 +806,16 @@ database, so the totals differ from the counts that the repair reports. Run f's 
      - 11,090
 
 Grouping by gate removed the shift paths between gates, but it cut the shift buffers only from 10,883 to 9,652,
-because the chains now run inside one gate's tree, where the same kind of path still takes buffers. The remaining
-shift buffers answer the 20 ps hold margin on paths whose clock-to-output barely exceeds the hold time plus
-uncertainty, not skew.
+because the chains now run inside one gate's tree, where the same kind of path still takes buffers.
+
+A shift path inside one leaf has 14.8 to 27 ps of hold at FF without a buffer: the SDFHx1's clock-to-QN (28 to
+32 ps, derated early) and about 0.1 ps of wire, against 4.9 to 5.4 ps of SI hold time and 8 ps of uncertainty,
+with the leaf's common clock credited back. Under a common 20 ps margin most of them took a buffer. Between two
+leaves of one gate the leaves' skew adds to this, by up to 26 ps. Once the tree is built, each run of a chain
+through one gate is therefore stitched again, leaf net after leaf net, the leaves and the flops of each leaf in
+nearest-neighbour order (``flow/scripts/scan_order.tcl``). Every chain keeps its flops, its length and the order
+of its gates. On run o's tree the links between two leaves fell from 8,778 to 1,376, and the scan wires from
+77,178 to 37,064 um.
 
 The own check ``scan_shift`` shifted a pattern through every chain of run f's routed netlist in simulation
 (12 chains, 1,219 to 1,220 flops, 2,504 shift cycles). Run g's result is in its run record.

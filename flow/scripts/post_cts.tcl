@@ -421,9 +421,111 @@ if {[llength $ungated]} {
   # chain of the first ungated register, from its leaf upward; the buffer below the chain keeps its place
   set chain [delay_chain [lindex $ungated 0]]
   set length [llength $chain]
-  if {$length < 2} {
-    error "ungated registers: no delay chain above [pin_name [lindex $ungated 0]]"
+}
+# Without a chain, and late, the registers of each ungated leaf are moved up the tree to the input net of their leaf
+# buffer, round after round, as long as that brings their mean arrival nearer the mean of all registers. A round
+# that overshoots by more than it gains is undone, and a buffer left driving nothing is removed with its net.
+if {[llength $ungated] && $length < 2 && $before > $target} {
+  set leaf_iterms [dict create]
+  foreach iterm $ungated {
+    dict lappend leaf_iterms [[$iterm getNet] getName] $iterm
   }
+  set moved 0
+  for {set round 0} {$round < 8} {incr round} {
+    set gap [expr {[mean_latency $ungated_pins] - $target}]
+    set previous $leaf_iterms
+    set next [dict create]
+    dict for {net_name iterms} $leaf_iterms {
+      set net [$block findNet $net_name]
+      set driver [driver_of $net]
+      set up ""
+      if {$driver ne "" && [regexp {^(BUF|INV|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+        set up [[input_of [$driver getInst]] getNet]
+      }
+      if {$up eq "" || $up eq "NULL" || [string match INV* [[[$driver getInst] getMaster] getName]]} {
+        dict set next $net_name $iterms
+        continue
+      }
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $up
+      }
+      dict lappend next [$up getName] {*}$iterms
+    }
+    if {$next eq $previous} {
+      break
+    }
+    estimate_parasitics -placement
+    set new_gap [expr {[mean_latency $ungated_pins] - $target}]
+    puts [format "ungated registers: round %d, %.1f ps late before, %.1f ps after" $round $gap $new_gap]
+    if {abs($new_gap) >= abs($gap)} {
+      dict for {net_name iterms} $previous {
+        set net [$block findNet $net_name]
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      estimate_parasitics -placement
+      break
+    }
+    set leaf_iterms $next
+    incr moved
+    if {$new_gap <= 0.0} {
+      break
+    }
+  }
+  # leaf buffers that now drive nothing
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] == 1 &&
+          ![llength [[$iterm getNet] getBTerms]] && [string match clk* [[$iterm getNet] getName]]} {
+        set out_net [$iterm getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        incr removed
+        break
+      }
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "ungated registers: moved up %d levels, %d idle buffers removed, mean %.1f ps, all registers %.1f ps" \
+    $moved $removed [mean_latency $ungated_pins] $target]
+}
+# Without a chain the tree builder left the ungated registers early. A buffer of the tree's cell is put above each of
+# their leaves, round after round, as long as that brings their mean arrival nearer the mean of all registers.
+if {[llength $ungated] && $length < 2 && $before <= $target} {
+  set leaf_pins [dict create]
+  foreach iterm $ungated {
+    dict lappend leaf_pins [[$iterm getNet] getName] [sta_pin $iterm]
+  }
+  set early_cell [lindex $::env(CTS_BUF_LIST) 0]
+  set added 0
+  for {set round 0} {$round < 8} {incr round} {
+    set gap [expr {$target - [mean_latency $ungated_pins]}]
+    dict for {net_name pins} $leaf_pins {
+      set first [sta::sta_to_db_pin [lindex $pins 0]]
+      set leaf_x [expr {[lindex [[$first getInst] getLocation] 0] / double([$block getDbUnitsPerMicron])}]
+      set leaf_y [expr {[lindex [[$first getInst] getLocation] 1] / double([$block getDbUnitsPerMicron])}]
+      insert_buffer -buffer_cell $early_cell -load_pins $pins -location [list $leaf_x $leaf_y] \
+        -buffer_name ungated_delay_${round}_$added
+      incr added
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set new_gap [expr {$target - [mean_latency $ungated_pins]}]
+    puts [format "ungated registers: round %d, %.1f ps early before, %.1f ps after" $round $gap $new_gap]
+    if {$new_gap <= 0.0 || abs($new_gap) >= abs($gap)} {
+      break
+    }
+  }
+  puts [format "ungated registers: %d buffers added, mean %.1f ps, all registers %.1f ps" $added \
+    [mean_latency $ungated_pins] $target]
+} elseif {[llength $ungated] && $length >= 2} {
   set lowest [lindex $chain 0]
   set highest [lindex $chain end]
   set top_in [latency [input_of $highest]]
