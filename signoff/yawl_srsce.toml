@@ -103,3 +103,8 @@ built = "build/views/yawl_srsce_SS.lib"
 [[rebuilt]]
 committed = "views/yawl_srsce_FF.lib"
 built = "build/views/yawl_srsce_FF.lib"
+
+# Die of release 1.2, from its synthesis at 53% starting utilization (doc/plan.rst, Floorplan).
+[[goal]]
+figure = "die_area_um2"
+max = 47074
