@@ -8,18 +8,20 @@ import odb
 
 parser = argparse.ArgumentParser()
 parser.add_argument("database")
+parser.add_argument("--cells-max", type=int, help="most placed cells, taps, end caps, fill and macros left out")
+parser.add_argument("--hold-max", type=int, help="most hold buffers")
 arguments = parser.parse_args()
 
 if not os.path.isfile(arguments.database):
     print("FAIL: no database at %s" % arguments.database)
-    sys.exit(1)
+    sys.exit(2)
 database = odb.dbDatabase.create()
 odb.read_db(database, arguments.database)
 chip = database.getChip()
 block = chip.getBlock() if chip is not None else None
 if block is None:
     print("FAIL: no block in %s" % arguments.database)
-    sys.exit(1)
+    sys.exit(2)
 micron = block.getDbUnitsPerMicron()
 
 # UNITS
@@ -124,7 +126,7 @@ instances = [instance for instance in block.getInsts() if instance.getMaster().g
 spacers = len(block.getInsts()) - len(instances)
 if not instances:
     print("FAIL: no cells in %s" % arguments.database)
-    sys.exit(1)
+    sys.exit(2)
 by_id = {instance.getId(): instance for instance in instances}
 
 
@@ -653,3 +655,23 @@ if unknown:
 print()
 print("CELL BREAKDOWN DONE: %d cells, %d of them without a unit (%d tap cells)" % (
     total_cells, unit_cells["unattributed"], unit_cells["taps"]))
+
+# SIZE GOALS
+# Placed cells leave out taps, end caps, fill and macros, which gives release 1.1's 131,805.
+if arguments.cells_max is None and arguments.hold_max is None:
+    sys.exit(0)
+verdicts = []
+if arguments.cells_max is not None:
+    placed = total_cells - class_cells["tap cells"] - class_cells["macros"]
+    verdicts.append(placed <= arguments.cells_max)
+    print("%s  placed cells %d (at most %d)" % ("pass" if verdicts[-1] else "FAIL", placed, arguments.cells_max))
+if arguments.hold_max is not None:
+    hold = class_cells["hold buffers"]
+    details = sorted((detail for detail_group, detail in detail_cells if detail_group == "hold buffers"),
+                     key=lambda detail: (-detail_cells[("hold buffers", detail)], detail))
+    by_class = ", ".join("%d (%s)" % (detail_cells[("hold buffers", detail)], detail) for detail in details)
+    verdicts.append(hold <= arguments.hold_max)
+    print("%s  hold buffers %d (at most %d), by class: %s" % ("pass" if verdicts[-1] else "FAIL", hold,
+                                                            arguments.hold_max, by_class or "none"))
+print("SIZE GOALS %s" % ("PASS" if all(verdicts) else "FAIL"))
+sys.exit(0 if all(verdicts) else 1)

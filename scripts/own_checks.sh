@@ -69,6 +69,24 @@ if openroad -python -exit scripts/cell_targets.py "$final_db" --slvt-max 1 --gat
   error "cell_targets: the run with limits out of reach passed"
 fi
 
+# SIZE GOALS
+# The hold-buffer bar is half of release 1.1's 12,242.
+openroad -python -exit scripts/cell_breakdown.py "$final_db" --cells-max 100000 --hold-max 6121 \
+  > "$log_dir/size_goals.log" 2>&1
+if grep -q '^SIZE GOALS PASS' "$log_dir/size_goals.log"; then
+  passed size_goals "$(grep '^pass' "$log_dir/size_goals.log" | paste -sd ';' -)"
+elif grep -q '^SIZE GOALS FAIL' "$log_dir/size_goals.log"; then
+  missed size_goals "$(grep '^FAIL' "$log_dir/size_goals.log" | paste -sd ';' -), run on $final_db"
+else
+  error "size_goals: no verdict (see $log_dir/size_goals.log)"
+fi
+if ! openroad -python -exit scripts/cell_breakdown.py "$final_db" --cells-max 1 --hold-max 6121 \
+     > "$log_dir/size_goals_negative.log" 2>&1 && grep -q '^FAIL  placed cells' "$log_dir/size_goals_negative.log"; then
+  echo "pass   size_goals negative run: a limit of one cell fails"
+else
+  error "size_goals: the run with a limit of one cell did not fail"
+fi
+
 # OUTPUT DRIVERS
 # Every output port comes from a register through buffers and the register's own inverter, apart from the ports of
 # signoff/ports_behind_logic.txt. The run with an empty list must fail.
@@ -106,13 +124,25 @@ esac
 
 # POWER AT TT
 # Idle, partial and full load from the bench's activity on the routed netlist with extracted parasitics. The script
-# writes its own rows (power_idle_ratio, power_partial_ratio) when a ratio misses.
-THREADS=$jobs sh tests/power/run.sh "$final_db" --pending tb/pending > "$log_dir/power.log" 2>&1
+# writes its own rows (power_idle_ratio, power_partial_ratio, power_full_goal) when a ratio or the goal misses. The
+# full-load bar is 10% under release 1.1's 26.495 mW of standard-cell power, clock tree included.
+power_build=build/power/$stage
+BUILD_DIR=$power_build THREADS=$jobs sh tests/power/run.sh "$final_db" --pending tb/pending --cells-full-max-mw 23.845 \
+  > "$log_dir/power.log" 2>&1
 verdict=$(grep '^POWER PASS\|^POWER OPEN\|^POWER FAIL' "$log_dir/power.log" | tail -1)
 case "$verdict" in
   "POWER PASS"*|"POWER OPEN"*) echo "done   power: $verdict" ;;
   *) error "power: ${verdict:-no verdict} (see $log_dir/power.log)" ;;
 esac
+symbol_cycles=$(sed -n 's/^symbol \([0-9]*\) cycles.*/\1/p' "$log_dir/power.log")
+if [ -n "$symbol_cycles" ] && ! python3 tests/power/power_report.py "$power_build" --database "$final_db" \
+     --parasitics extract --symbol-cycles "$symbol_cycles" --cells-full-max-mw 0.001 \
+     --report "$log_dir/power_goal_negative.txt" > "$log_dir/power_goal_negative.log" 2>&1 &&
+   grep -q '^POWER FAIL.*full-load standard-cell power' "$log_dir/power_goal_negative.log"; then
+  echo "pass   power_full_goal negative run: a bar of 0.001 mW fails"
+else
+  error "power_full_goal: the report with a bar of 0.001 mW did not fail"
+fi
 
 echo "own checks: $errors errors"
 [ "$errors" -eq 0 ]

@@ -56,6 +56,9 @@ def main():
     parser.add_argument("--symbol-cycles", type=int, required=True)
     parser.add_argument("--period-ns", type=float, default=0.941)
     parser.add_argument("--pending", help="pending list that takes a row for each missed ratio")
+    parser.add_argument("--cells-full-max-mw", type=float,
+                        help="most standard-cell power at full load, in mW, clock tree included")
+    parser.add_argument("--report", help="report file, by default power_report.txt in the build folder")
     arguments = parser.parse_args()
 
     runs = {name: read_run(os.path.join(arguments.build, name)) for name in RUNS}
@@ -87,6 +90,14 @@ def main():
     lines.append("partial-load power          %5.1f%% of full load (limit %.0f%%)" % (100 * partial_ratio,
                                                                                    100 * PARTIAL_LIMIT))
     lines.append("partial standard-cell power %5.1f%% of full load" % (100 * partial_cells_ratio))
+    # Standard-cell power is the full run's total less its macros, so the clock tree is in it, as it is in release
+    # 1.1's 26.495 mW.
+    goal = arguments.cells_full_max_mw
+    if goal is not None:
+        lines.append("full-load standard-cell power %.3f mW (limit %.3f mW), %s" % (
+            1e3 * full["cells"], goal, "met" if 1e3 * full["cells"] <= goal else "missed"))
+        lines.append("SRAM power is not in it, and the typical-only SRAM views enter it only through their pin loads "
+                     "and output slews.")
     lines.append("")
     lines.append("%-40s %10s %10s %10s" % ("SRAM instance, mW", "full", "partial", "idle"))
     for name in sorted(full["macros"]):
@@ -109,17 +120,23 @@ def main():
     source = "tests/power/run.sh on %s%s" % (os.path.basename(arguments.database),
                                             ", estimated parasitics" if estimate else "")
     rows = {"power_idle_ratio": None, "power_partial_ratio": None}
+    if goal is not None:
+        rows["power_full_goal"] = None
     if idle_ratio > IDLE_LIMIT:
         rows["power_idle_ratio"] = "power_idle_ratio  idle standard-cell power %.1f%% of full load (limit %.0f%%), %s" % (
             100 * idle_ratio, 100 * IDLE_LIMIT, source)
-        misses.append("idle")
+        misses.append("idle ratio")
     if partial_ratio > PARTIAL_LIMIT:
         rows["power_partial_ratio"] = "power_partial_ratio  partial load %.1f%% of full load (limit %.0f%%), %s" % (
             100 * partial_ratio, 100 * PARTIAL_LIMIT, source)
-        misses.append("partial")
+        misses.append("partial ratio")
+    if goal is not None and 1e3 * full["cells"] > goal:
+        rows["power_full_goal"] = "power_full_goal  full-load standard-cell power %.3f mW (at most %.3f mW), %s" % (
+            1e3 * full["cells"], goal, source)
+        misses.append("full-load standard-cell power")
 
     report = "\n".join(lines) + "\n"
-    with open(os.path.join(arguments.build, "power_report.txt"), "w") as handle:
+    with open(arguments.report or os.path.join(arguments.build, "power_report.txt"), "w") as handle:
         handle.write(report)
     print(report)
     if problems:
@@ -131,12 +148,14 @@ def main():
         for key, row in rows.items():
             update_pending(arguments.pending, key, row)
     if misses and arguments.pending and not estimate:
-        print("POWER OPEN %s ratio over its limit, written to %s" % (" and ".join(misses), arguments.pending))
+        print("POWER OPEN %s over the limit, written to %s" % (" and ".join(misses), arguments.pending))
         return 0
     if misses:
-        print("POWER FAIL %s ratio over its limit" % " and ".join(misses))
+        print("POWER FAIL %s over the limit" % " and ".join(misses))
         return 1
-    print("POWER PASS idle %.1f%%, partial %.1f%% of full load" % (100 * idle_ratio, 100 * partial_ratio))
+    full_cells = ", full-load standard cells %.3f mW" % (1e3 * full["cells"]) if goal is not None else ""
+    print("POWER PASS idle %.1f%%, partial %.1f%% of full load%s" % (100 * idle_ratio, 100 * partial_ratio,
+                                                                     full_cells))
     return 0
 
 

@@ -1,7 +1,8 @@
 #!/bin/sh
 set -u
+usage="usage: tests/power/run.sh DATABASE.odb [--pending FILE] [--cells-full-max-mw MW]"
 if [ $# -lt 1 ]; then
-  echo "usage: $0 DATABASE.odb [--pending FILE]"
+  echo "$usage"
   exit 2
 fi
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -9,10 +10,21 @@ given=$1
 database=$(realpath "$1")
 shift
 pending=""
-if [ $# -eq 2 ] && [ "$1" = "--pending" ]; then
-  pending=$(realpath "$2")
-elif [ $# -ne 0 ]; then
-  echo "usage: tests/power/run.sh DATABASE.odb [--pending FILE]"
+cells_full_max=""
+while [ $# -ge 2 ]; do
+  case "$1" in
+    --pending) pending=$(realpath "$2") ;;
+    --cells-full-max-mw)
+      case "$2" in
+        ''|*[!0-9.]*) echo "$usage"; exit 2 ;;
+      esac
+      cells_full_max=$2 ;;
+    *) echo "$usage"; exit 2 ;;
+  esac
+  shift 2
+done
+if [ $# -ne 0 ]; then
+  echo "$usage"
   exit 2
 fi
 name=$(basename "$database")
@@ -199,10 +211,7 @@ echo "the sparse activity file failed the coverage limit as it should"
 
 # REPORT
 step "report"
-if [ -n "$pending" ]; then
-  python3 tests/power/power_report.py "$build" --database "$given" --parasitics "$parasitics" \
-    --symbol-cycles "$symbol_cycles" --pending "$pending"
-else
-  python3 tests/power/power_report.py "$build" --database "$given" --parasitics "$parasitics" \
-    --symbol-cycles "$symbol_cycles"
-fi
+set -- "$build" --database "$given" --parasitics "$parasitics" --symbol-cycles "$symbol_cycles"
+[ -n "$pending" ] && set -- "$@" --pending "$pending"
+[ -n "$cells_full_max" ] && set -- "$@" --cells-full-max-mw "$cells_full_max"
+python3 tests/power/power_report.py "$@"
