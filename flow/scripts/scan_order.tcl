@@ -122,8 +122,14 @@ proc scan_link_length {block} {
   return [expr {$total / [$block getDbUnitsPerMicron]}]
 }
 
-# Restitches one run of flops; after is the pin that continues the chain from the run's last flop.
+# Restitches one run of flops; after is the pin that continues the chain from the run's last flop. The last flop
+# keeps its place, so that after is never moved: it can be the input of a buffer that also drives functional loads.
 proc scan_restitch {run after} {
+  set last [lindex $run end]
+  if {[[$last findITerm QN] getNet] ne [$after getNet]} {
+    error "scan order: [$last getName] does not drive the pin after its run"
+  }
+  set run [lrange $run 0 end-1]
   set groups [dict create]
   foreach flop $run {
     dict lappend groups [[$flop findITerm CLK] getNet] $flop
@@ -163,9 +169,11 @@ proc scan_restitch {run after} {
     }
     set net [[$flop findITerm QN] getNet]
   }
-  if {[$after getNet] ne $net} {
-    $after disconnect
-    $after connect $net
+  set pin [$last findITerm SI]
+  if {[$pin getNet] ne $net} {
+    $pin disconnect
+    $pin connect $net
+    incr moved
   }
   return $moved
 }
