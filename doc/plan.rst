@@ -814,11 +814,32 @@ with the leaf's common clock credited back. Under a common 20 ps margin most of 
 leaves of one gate the leaves' skew adds to this, by up to 26 ps. Once the tree is built, each run of a chain
 through one gate is therefore stitched again, leaf net after leaf net, the leaves and the flops of each leaf in
 nearest-neighbour order (``flow/scripts/scan_order.tcl``). Every chain keeps its flops, its length and the order
-of its gates. On run o's tree the links between two leaves fell from 8,778 to 1,376, and the scan wires from
+of its gates, and the last flop of each run keeps its place, so that only SI pins are moved: the chain can
+continue through a buffer that also drives logic, whose input must not move (run p). On run o's tree the links between two leaves fell from 8,778 to 1,376, and the scan wires from
 77,178 to 37,064 um.
 
 The own check ``scan_shift`` shifted a pattern through every chain of run f's routed netlist in simulation
 (12 chains, 1,219 to 1,220 flops, 2,504 shift cycles). Run g's result is in its run record.
+
+Goals of release 1.2
+--------------------
+
+Release 1.1 is signed off but far from the plan's size. Its routed database holds 131,805 placed cells (taps, end
+caps, fill and macros left out), 12,242 of them hold buffers. We set four goals of our own for release 1.2 against it.
+The own checks judge the first three on the routed database and write a miss to tb/pending as ``size_goals`` or
+``power_full_goal``.
+
+- Placed cells at most 100,000, about a quarter under release 1.1. Release 1.1 had 117,552 placed cells after
+  placement and gained 14,253 by the routed database, mostly its 12,242 hold buffers and 1,710 clock-tree buffers.
+- Hold buffers at most 6,121, half of release 1.1's. Shift paths account for 9,271 of them (6,052 between two leaves
+  of one gate, 3,219 within one leaf), so the hold margins by path class must carry most of the cut.
+- Standard-cell power at full load at TT at most 23.845 mW, 10% under release 1.1's 26.495 mW from the same
+  workload. The figure is the full-load run's total less the SRAMs, clock tree included (6.019 mW in release 1.1),
+  on the routed database with extracted parasitics. The SRAMs enter it only through their pin loads and output
+  slews, which rest on their typical-only views.
+- CI within 20 minutes, as CI prints its own time. The flow through placement sets the length of CI. The CI run of
+  commit d4b47fb took 912 s.
+- The die at most 47,074 um2, the outline of release 1.2 (Floorplan), held by sign-off's ``goals`` check.
 
 Size
 ----
@@ -827,6 +848,69 @@ The unit estimates of the plan add up to 50,500 cells. The first synthesis at tw
 first placement 137,451 (with 22,690 repair buffers and 6,397 taps), so ``MAC_LANES`` is set to 1, the setting that
 comes nearest the estimate. The multipliers dominate: every 16x16 and 24x24 product is split over three registered
 stages on 4-bit slices, and each lane and the solver hold their own. A lane adds about 14,000 cells.
+
+Release 1.1 placed 131,805 cells. For release 1.2 we cut at the causes that its breakdown showed
+(runs/cells_1.1.rst): the stock ABC script mapped every cone for least delay, the copies in the transform's delay
+lines each took an inverter, and a 20 ps hold margin on every path took 12,242 hold buffers, 9,306 of them on shift
+paths. Mapping against a 600 ps target, delay lines of alternate polarity, and hold margins by path class with the
+scan order by leaf brought run p to 104,339 placed cells and 2,413 hold buffers (runs/run_p.rst). The units against
+the plan, counted by ``scripts/cell_breakdown.py`` on the routed databases (logic is registers, their output
+inverters and synthesized logic, without hold, repair and clock buffers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned
+     - release 1.1
+     - run p
+   * - SRS input and correlator
+     - 4,000
+     - 14,077
+     - 11,431
+   * - transform pipeline, derotation and averaging
+     - 13,500
+     - 47,299
+     - 35,395
+   * - section type 6
+     - 2,500
+     - 3,853
+     - 3,542
+   * - bank interface
+     - 5,000
+     - 1,419
+     - 1,265
+   * - MAC array, one lane
+     - 7,000
+     - 17,483
+     - 16,317
+   * - LDL solver
+     - 6,000
+     - 24,593
+     - 22,911
+   * - weight output
+     - 1,500
+     - 2,170
+     - 2,169
+   * - sequencer, power controller, gates
+     - 1,500
+     - 2,146
+     - 1,959
+   * - AXI4-Lite and register file
+     - 2,500
+     - 1,433
+     - 1,259
+   * - total
+     - 43,500
+     - 114,473
+     - 96,248
+
+The gap that stays is in the multipliers and the solver. The twiddle, lane, solver and correlator multipliers still
+hold three register stages on 4-bit slices, about 43,000 cells in all, and a lane multiplier of two 8-bit slices at
+the same latency saved only 3% of its cells in synthesis (runs/synth_mapping.rst). The solver's register file and its
+two operand selects of 22 complex entries, and its 52-bit accumulate and normalize, are most of the rest. The
+estimate-phase multipliers (correlator, transform) and the weights-phase ones (lane, solver) never run at the same
+time, which is the next saving to examine.
 
 Budgets
 -------

@@ -275,6 +275,28 @@ clocks before the clock tree. A record of each run that decided something is bes
      - pass (sign-off drc and lvs)
      - 131,805 placed, 16,759
      - release_1.1.rst
+   * - mapping trials
+     - 98e4131 and 7d232e4, ABC targets of 500, 600 and 800 ps, stock speed script
+     - global placement
+     - +23.5 ps (500), +10.8 ps (600), -117.1 ps (800), -368.2 ps (speed)
+     - 0, 0, -10.7 ns, -86.0 ns
+     - not read
+     - not routed
+     - not run
+     - 108,271, 104,475, 101,633, 102,060 synthesized
+     - synth_mapping.rst
+   * - p
+     - 7d232e4, flow of ab307c3 (mapping against 600 ps, new outline, hold margins by class, scan order by leaf),
+       ``make final JOBS=8`` with the tree stage started again twice
+     - GDS; own checks and sign-off run; final netlist wrong (scan order moved buffer inputs), ``equiv`` and
+       ``gatesim`` failed
+     - +11.2 ps (sign-off, wrong netlist)
+     - not read
+     - -14.5 ps at SS, -12.3 ps at FF at the section type 6 inputs (sign-off)
+     - 0 router violations
+     - pass (sign-off drc and lvs)
+     - 104,339 placed, 2,413 hold buffers
+     - run_p.rst
 
 Runs b, c and d ran side by side at four threads each. The mutants are recorded in mutants.rst. Where the cells of
 release 1.1 sit, by unit and by class, is recorded in cells_1.1.rst (``scripts/cell_breakdown.py`` on run o's routed
@@ -289,3 +311,14 @@ database (3.1% idle, 20.2% partial) lie well inside their limits, and the scan c
 through. What remains open is physical (the clock tree's balance after routing, the
 routing violations) and is worked in the flow. The freeze fixes the die at 265.572 x 192.24 um (core 261.252 x
 187.92 um). From here on an RTL change needs a reason from a report, a review or a failing test, written here with it.
+
+RTL freeze of release 1.2
+-------------------------
+
+The RTL of release 1.2 is frozen at commit 7d232e4, which stores every step of the transform's delay lines in
+alternate polarity (reviewed first, doc/design_review.rst, rows D1 to D3). Its synthesis with the mapping against a
+600 ps target (a5550e1) gives 102,448 cells and 23,954 um2 of cells and macros, from which the outline is derived
+again at 53%: die 256.392 x 183.6 um, core 252.072 x 179.28 um (doc/plan.rst, Floorplan). The unit benches, the
+top-level bench, its coverage (94.97% of lines, 94.73% of branches, as in release 1.1) and the mutants (26 of 30 and
+18 of 20 caught, the same survivors) pass on it. As before, an RTL change from here needs a reason from a report, a
+review or a failing test, written here with it.

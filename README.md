@@ -4,8 +4,9 @@ Yawl-SRSCE is the SRS channel estimator and MMSE uplink-weight engine of an O-RA
 comb-4 SRS symbol of up to 256 PRBs from 32 receive antennas, with up to four UEs cyclic-shift multiplexed on it,
 and gives one 16+16-bit combining weight per antenna, UE and 4-PRB subband, with a 4-bit exponent per subband.
 Section type 6 channel information from the fronthaul can replace a UE's local estimates. The block is hardened flat
-on ASAP7 at 1.0625 GHz (941 ps) with eight 256x128 estimate banks and two 64x28 delay-domain buffers, on a die of
-265.572 x 192.24 um fixed at RTL freeze.
+on ASAP7 at 1.0625 GHz (941 ps) with eight 256x128 estimate banks and two 64x28 delay-domain buffers. Release 1.1
+stands on a die of 265.572 x 192.24 um; the release 1.2 design on this branch has a die of 256.392 x 183.6 um, derived
+again from its synthesis at its RTL freeze.
 
 ![routed layout of release 1.1 (the release run repeats run o)](runs/route_o.png)
 
@@ -14,7 +15,7 @@ commit 649df10, built by one `make release JOBS=8 SIGNOFF_JOBS=8` from a clean c
 with nothing repeated or done by hand: the flow to the GDS, the project's own checks, the hand-off views with their
 checks, and `signoff run signoff/yawl_srsce.toml --release`, which ended SIGNOFF PASS (30 checks passed; frozen,
 antenna, levels and faults not applicable) with `rebuilt` passing in the same invocation: the committed views, written
-from run o (runs/run_o.rst), equal the rebuilt ones to the byte. Every own check passed and the pending list is empty.
+from run o (runs/run_o.rst), equal the rebuilt ones to the byte. Every own check passed and the pending list was empty.
 
 Since release 1.0, every weight output comes straight from a register (doc/interface.rst, Output drivers; 8 of 201
 output ports stay behind a reset or ready gate, each listed with its reason), the timing models are held to flat
@@ -30,6 +31,32 @@ placement-check guard of `flow/Makefile` changed. Release 1.0 predates the fix o
 order (525c933), which made rebuilds repeat, so a rebuild of 3ff87b2 is not shown to repeat run h. RTL was frozen at
 89283ce (runs/README.rst); the registered weight outputs (98e4131) are the one change after it, made for the timing
 of the hand-off views and reviewed first (doc/design_review.rst).
+
+## Toward release 1.2
+
+Release 1.1 is the signed-off release, and commit 649df10 builds it as it is. The design on this branch is the
+candidate for release 1.2, which brings the block nearer its planned size without cutting any function. It is not
+released and not signed off. Where the cells of release 1.1 sit is recorded in runs/cells_1.1.rst, and the changes
+are:
+
+- Synthesis maps against a 600 ps target instead of the stock area script, which mapped every cone for least delay:
+  120,459 synthesized cells become 104,475, and global placement closes at +10.8 ps instead of -0.3 ps
+  (runs/synth_mapping.rst).
+- Each step of the transform's delay lines stores its sample inverted, so a copy between two scan flops needs no
+  inverter (2,027 fewer cells). This is the one RTL change; it was reviewed first (doc/design_review.rst, D1 to D3),
+  and the RTL is frozen at 7d232e4 (runs/README.rst).
+- Hold is repaired to a margin for each path class, derived from the flow's slack against sign-off's, and the scan
+  chains are stitched again by leaf after the tree (doc/plan.rst, Hold margins; runs/hold_margins.rst).
+- The outline is derived again at 53% (doc/plan.rst, Floorplan), and the project's goals carry the new die.
+
+Run p, the first full build of the candidate (runs/run_p.rst), routed clean with 104,339 placed cells (131,805 in
+release 1.1) and 2,413 hold buffers (12,242), SLVT at 9.6% of cells, and detailed routing at 54:36 and 37.1 GiB
+(55:24 and 42.1 GiB). Its final netlist was wrong: the new scan order had moved the input of buffers that also drive
+logic, so sign-off's ``equiv`` and ``gatesim`` failed, and power and IR drop could not be measured. The scan order is
+fixed, and the tree stage run again from run p's placement passes ``equiv``. Sign-off also missed hold by 14.5 ps at
+SS at the section type 6 data inputs, whose margin was derived at FF only. Both stand in tb/pending with the goal of
+100,000 placed cells, which run p missed by 4.3%. Release 1.2 needs a full build with both fixes, its views committed,
+and one `make release` of that commit.
 
 ## Targets and results
 
@@ -74,7 +101,8 @@ port that does not exist, a bank pushed into its neighbour, a bank 6 nm off its 
 unconnected) and the floorplan check must fail on a wrong layer setting and a moved pin. The flow runs beside the
 benches and the test command, and the checks on the placed database start as soon as it is written, so the flow sets
 the length of CI: 18.7 minutes (1,119 s) in the CI run of commit 193e5ba, 24.8 minutes (1,489 s) in that of commit
-b563a1a, and 37 minutes at `JOBS=4` on a loaded machine at commit 990b484, 31 of them to the placed database. The
+b563a1a, 37 minutes at `JOBS=4` on a loaded machine at commit 990b484, 31 of them to the placed database, and
+15.2 minutes (912 s) in the CI run of commit d4b47fb. The
 same steps one after another took 50 minutes.
 
 ## Building and sign-off
@@ -146,9 +174,13 @@ port driven from a register or from a register and its domain's reset (`scripts/
 timing models that carry the derates and each output's earliest and latest time, held to flat timing at a
 two-instance top; the abstract compared with the GDS, with its obstructions over the whole outline; shift-mode view
 constraints with sign-off's reference pins; and a release run whose rebuilt views equal the committed ones to the
-byte. The pending list is empty.
+byte. The pending list of release 1.1 was empty.
 
 Open:
+
+- Release 1.2 is not built. tb/pending lists what run p left open: the placed-cell goal (104,339 against 100,000),
+  hold at the section type 6 inputs at SS, the netlist broken by the first scan order by leaf (fixed, shown at the
+  tree stage only), and the views, which are still release 1.1's.
 
 - Detailed routing peaks at 41 to 42 GiB of the machine's 47.2 GiB at 12 threads (42.1 GiB in release 1.1), and probes showed that neither fewer threads
   nor fewer allocator arenas lower it much (runs/run_m.rst). No router setting that does was found.
@@ -171,11 +203,11 @@ installs Icarus from Debian when it is missing.
 | --- | --- |
 | `rtl/` | Verilog of the block, one module per file; `rtl/files.f` lists them in compile order, `rtl/models/` the SRAM simulation models |
 | `model/` | bit-exact reference model, the case generator and its self tests |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench (locked) and the pending list |
 | `tests/cases/` | vectors written by `model/gen_cases.py`; `tests/unit/` unit benches |
 | `constraints/` | SDC by mode (`func`, `shift`) and the scan ports |
 | `flow/` | ORFS configuration and the project's floorplan, macro, pin, power-grid, scan, clock-tree, hold and view scripts |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configuration and the locked limits (the pending list is tb/pending) |
 | `views/` | committed hand-off views (LEF, SS and FF timing models), written by `make views` |
 | `doc/` | specification, interface, plan, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
