@@ -419,8 +419,8 @@ therefore its worst optimism among the endpoints within 10 ps of the former 20 p
      - 15.1 ps
      - 19 ps
    * - input ports
-     - 15.2 ps
-     - 19 ps
+     - 15.2 ps, and 39.9 ps at SS (run p)
+     - 19 ps, and 43 ps at SS
    * - scan inputs, crossings
      - -13.8 and -4.2 ps
      - 8 ps
@@ -436,6 +436,12 @@ was measured against sign-off directly and so covers what global routing, detail
 change. The crossings and scan inputs carry 15 and 40 ps of their own in the flow's constraints, which leave them
 pessimistic near the margin. Hold mending keeps 100 ps of setup slack at SS for each buffer it adds, so SRS input
 registers with less stay between 8 ps and their margin; the SRS inputs were at most 5.2 ps optimistic near it.
+
+The margins were first measured at FF only, and run p then missed hold by 14.5 ps at SS at the section type 6 data
+inputs. Input-port hold is worst at the slow corner, where the capture clock's insertion delay is largest, and there
+run p's tree estimate was 39.9 ps optimistic near the margin (12 endpoints). Hold mending therefore times both
+corners, and a class may carry a margin of its own at one corner: the input ports take 43 ps at SS. No other class had
+an endpoint within 30 ps of its margin at SS in run p.
 
 Clock targets
 ~~~~~~~~~~~~~

@@ -94,9 +94,12 @@ export SETUP_SLACK_MARGIN = 0
 # its own margin on the tree's estimate: the worst optimism within 10 ps of the former 20 ps margin, plus 3 ps, and
 # never below HOLD_SLACK_MARGIN. Gate enables and output ports never came near it and keep 20 ps. The crossings and
 # scan inputs carry their own margin in the flow's constraints.
+# The input ports' hold is worst at SS, where the capture clock's insertion delay is largest: on run p's tree the
+# estimate there was 39.9 ps optimistic near the margin against sign-off (15.2 ps at FF on run o), so they take
+# 39.9 + 3 ps at the slow corner.
 export HOLD_SLACK_MARGIN = 8
 export HOLD_CLASS_MARGINS = shift_leaf 9 shift_gate 13 shift_gates 9 leaf 8 gate 11 gates 11 sram_input 19 \
-  sram_output 8 input 19 scan_input 8 crossing 8 lockup 8 enable 20 output 20
+  sram_output 8 input 19 input@slow 43 scan_input 8 crossing 8 lockup 8 enable 20 output 20
 # Slews over the Liberty limit (0.337 ns against 0.32) were left after global-route repair in run e.
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 10

@@ -69,7 +69,16 @@ The hold margins by path class were derived at FF only (runs/hold_margins.rst). 
 run on run p at SS (a scratch copy with the slow corner) gives the cause: on the tree's placement estimate the flow
 was optimistic at the input ports near the margin by up to 39.9 ps at SS (12 endpoints), against 15.2 ps at FF on
 run o. Routed and read per corner, the flow is within 5.3 ps of sign-off at both corners. The input-port margin must
-be derived at SS as well, where the capture clock's insertion delay is largest. This is not done yet.
+be derived at SS as well, where the capture clock's insertion delay is largest. Hold mending now times both corners,
+and the input ports take 39.9 + 3 = 43 ps at SS (``input@slow`` in ``HOLD_CLASS_MARGINS``). Run again on the fixed
+tree of run p, it put in 386 buffers instead of 341 (116 endpoints of the input class in its first round instead of
+72), and setup stayed at -10.0 ps on the estimate, as before::
+
+   round 0: 395 endpoints within their class margin (input 116 shift_gate 172 gate 90 shift_gates 1 gates 12 sram_input 4), worst hold 8.0 ps
+   round 2: 13 endpoints within their class margin (gates 4 input 9), worst hold 8.2 ps
+   hold mending buffers: 386
+
+Whether sign-off's hold then passes at SS is not known until the next routed build.
 
 Figures
 -------

@@ -16,29 +16,39 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 estimate_parasitics -placement
 source [file join [file dirname [info script]] path_class.tcl]
 
+# A class may carry a margin of its own at one corner, as CLASS@CORNER.
 set margins [dict create {*}$::env(HOLD_CLASS_MARGINS)]
 set widest [tcl::mathfunc::max {*}[dict values $margins]]
+proc class_margin {margins class corner} {
+  if {[dict exists $margins $class@$corner]} {
+    return [dict get $margins $class@$corner]
+  }
+  if {![dict exists $margins $class]} {
+    error "hold mending: no margin for class $class"
+  }
+  return [dict get $margins $class]
+}
 set setup_reserve 100.0
 set mend_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set block [ord::get_db_block]
 set inserted 0
 for {set round 0} {$round < 8} {incr round} {
-  set paths [find_timing_paths -path_delay min -slack_max $widest -group_path_count 1000000 -endpoint_path_count 1 \
-    -unique_paths_to_endpoint]
   # The paths go stale once anything else is timed, so their endpoints are taken first.
   set ends {}
   set short [dict create]
   set worst ""
-  foreach path $paths {
-    set class [path_class $path]
-    if {![dict exists $margins $class]} {
-      error "hold mending: no margin for class $class"
-    }
-    set slack [get_property $path slack]
-    if {$slack < [dict get $margins $class]} {
-      lappend ends [get_property $path endpoint]
-      dict incr short $class
-      set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -path_delay min -corner $corner -slack_max $widest -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach path $paths {
+      set class [path_class $path]
+      set slack [get_property $path slack]
+      set end [get_property $path endpoint]
+      if {$slack < [class_margin $margins $class $corner] && $end ni $ends} {
+        lappend ends $end
+        dict incr short $class
+        set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+      }
     }
   }
   puts [format "round %d: %d endpoints within their class margin (%s), worst hold %s ps" $round [llength $ends] \
