@@ -103,6 +103,10 @@ check: the latest ``clk`` register sees the edge at 592.7 ps at SS (bar 600 ps; 
 whose routed database the release repeats; run n: up to 607.2 ps). The tree stage added 568 hold-mending buffers and
 global routing's repair 90 hold buffers (run o's and the release's logs agree).
 
+Correction, from runs/cells_1.1.rst: the routed database holds 12,242 hold buffers. The tree stage's repair put in
+10,727 before the mending's 568, and global routing added 947: its log's "Inserted 90 hold buffers" counts only the
+last pass of its repair. The same holds for run o's record.
+
 Own checks
 ----------
 
