@@ -43,10 +43,11 @@ for example ``wire10202``: ``u_s1a.line_data[224]`` to ``u_w1.k3_part[15]``. The
 the script moved the input of that buffer to the new last flop of the run. Where the buffer also drives functional
 loads, that rewires the logic. The script now keeps the last flop of each run in its place, so only SI pins are ever
 moved. The tree stage of run p was run again from run p's placement with the fixed script (``do-4_1_cts``, 6
-threads), and sign-off's ``equiv`` on that database passed::
+threads), and sign-off's ``equiv`` and ``rtl`` on that database passed::
 
    scan order: 107 runs restitched, 12879 SI pins moved, scan links 76863 um before, 38928 um after
    PASS  equiv        6 of 6 items passed, 88 s
+   PASS  rtl          6 of 6 items passed, 774 s
 
 The tree stage's repair put in 1,567 hold buffers there (1,581 in run p). The later stages were not run with the fix.
 The probe of equal-named buffers that found the cause is not committed.

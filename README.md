@@ -53,7 +53,7 @@ Run p, the first full build of the candidate (runs/run_p.rst), routed clean with
 release 1.1) and 2,413 hold buffers (12,242), SLVT at 9.6% of cells, and detailed routing at 54:36 and 37.1 GiB
 (55:24 and 42.1 GiB). Its final netlist was wrong: the new scan order had moved the input of buffers that also drive
 logic, so sign-off's ``equiv`` and ``gatesim`` failed, and power and IR drop could not be measured. The scan order is
-fixed, and the tree stage run again from run p's placement passes ``equiv``. Sign-off also missed hold by 14.5 ps at
+fixed, and the tree stage run again from run p's placement passes ``equiv`` and ``rtl``. Sign-off also missed hold by 14.5 ps at
 SS at the section type 6 data inputs, whose margin was derived at FF only. Both stand in tb/pending with the goal of
 100,000 placed cells, which run p missed by 4.3%. Release 1.2 needs a full build with both fixes, its views committed,
 and one `make release` of that commit.
