@@ -419,8 +419,8 @@ therefore its worst optimism among the endpoints within 10 ps of the former 20 p
      - 15.1 ps
      - 19 ps
    * - input ports
-     - 15.2 ps, and 39.9 ps at SS (run p)
-     - 19 ps, and 43 ps at SS
+     - 15.2 ps, 39.9 ps at SS (run p), 25.1 ps at FF (run p2)
+     - 29 ps, and 43 ps at SS
    * - scan inputs, crossings
      - -13.8 and -4.2 ps
      - 8 ps
@@ -441,7 +441,10 @@ The margins were first measured at FF only, and run p then missed hold by 14.5 p
 inputs. Input-port hold is worst at the slow corner, where the capture clock's insertion delay is largest, and there
 run p's tree estimate was 39.9 ps optimistic near the margin (12 endpoints). Hold mending therefore times both
 corners, and a class may carry a margin of its own at one corner: the input ports take 43 ps at SS. No other class had
-an endpoint within 30 ps of its margin at SS in run p.
+an endpoint within 30 ps of its margin at SS in run p. On the tree of run p's placement run again with these
+margins (run p2, runs/run_p.rst), the routed layout then met hold at SS (+10.2 ps at worst) and missed it at FF by 3.2 ps at
+five section type 6 data inputs, where the tree estimate had been 25.1 ps optimistic near the margin against 15.2 on
+run o. The input ports therefore take 29 ps at FF (25.1 plus 3, rounded up); their setup slack at SS is 190 ps.
 
 Clock targets
 ~~~~~~~~~~~~~

@@ -96,10 +96,12 @@ export SETUP_SLACK_MARGIN = 0
 # scan inputs carry their own margin in the flow's constraints.
 # The input ports' hold is worst at SS, where the capture clock's insertion delay is largest: on run p's tree the
 # estimate there was 39.9 ps optimistic near the margin against sign-off (15.2 ps at FF on run o), so they take
-# 39.9 + 3 ps at the slow corner.
+# 39.9 + 3 ps at the slow corner. At FF, on run p2 (run p's placement, the tree stage run again with 43 ps at SS; runs/run_p.rst),
+# the estimate was 25.1 ps optimistic near the margin at the input ports and sign-off missed hold by 3.2 ps at five
+# section type 6 inputs, so they take 25.1 + 3 ps, rounded up, at the fast corner.
 export HOLD_SLACK_MARGIN = 8
 export HOLD_CLASS_MARGINS = shift_leaf 9 shift_gate 13 shift_gates 9 leaf 8 gate 11 gates 11 sram_input 19 \
-  sram_output 8 input 19 input@slow 43 scan_input 8 crossing 8 lockup 8 enable 20 output 20
+  sram_output 8 input 29 input@slow 43 scan_input 8 crossing 8 lockup 8 enable 20 output 20
 # Slews over the Liberty limit (0.337 ns against 0.32) were left after global-route repair in run e.
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 10
