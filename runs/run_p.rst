@@ -204,3 +204,57 @@ because runs/signoff.csv holds release 1.1's figures. The views of run p were no
 
 Open after run p: the placed-cell goal (104,339 against 100,000), hold at the input ports at SS, and a full run with
 the fixed scan order, followed by release 1.2.
+
+Run p2: the tree stage run again on run p's placement
+------------------------------------------------------
+
+Run p2 continued from run p's placement (``3_place.odb``) with the flow of da6e35d: the scan order that keeps each
+run's last flop in place (950ba32) and hold mending at both corners with 43 ps at the input ports at SS (43a1661).
+The tree stage, global routing, detailed routing (0 violations), the ECO stage and the final stage ran through ORFS's
+stage targets in a scratch work folder, so run p2 is no build from an empty folder and is not a release candidate.
+Sign-off (``signoff run signoff/yawl_srsce.toml -j 6``, a checkout of da6e35d whose build folder pointed at run p2)
+and the own checks (``JOBS=3 sh scripts/own_checks.sh``) were run on its final database:
+
+.. code-block:: text
+
+   SIGNOFF FAIL yawl_srsce (not signed off): 22 passed; failed: gatesim, equiv, rtl, power, ir; open: slack, rebuilt, record
+   FAIL  equiv   6 of 7 items passed: fail pending/*: nothing fails under the pending row yawl_srsce:equiv
+   FAIL  rtl     6 of 7 items passed: fail pending/*: nothing fails under the pending row yawl_srsce:rtl
+   (gatesim, power and ir the same: every item passed, and only the stale pending row failed)
+   OPEN  slack   fail hold/func/FF: -0.003186 ns, st6_tdata[3] to u_st6/beat_data[3]$_DFF_P_/D; 5 of 30535 endpoints miss
+   OPEN  record  figures of release 1.1 in runs/signoff.csv
+   own checks: 0 errors; MISS size_goals: placed cells 104392 (at most 100000); every other own check passed
+
+So the fixed scan order gives a netlist equal to the synthesized one, and the gate-level bench, the power workload
+and the IR drop run on it. Hold at SS passed (+10.2 ps at worst, against -14.5 ps on run p), and hold at FF missed
+by 3.2 ps at five section type 6 data inputs (-12.3 ps on run p). ``flow/scripts/hold_correlate.tcl`` at FF against
+run p2's sign-off timing, on the tree after mending, after global routing and routed:
+
+.. code-block:: text
+
+   input ports, near the margin     tree estimate   global-route estimate   routed with the flow's SPEF
+   count                            137             110                     200
+   worst flow less sign-off         25.1 ps         23.9 ps                 5.5 ps
+
+On run o the tree estimate had been 15.2 ps optimistic there, and the margin of 19 ps at FF came from that. Every
+other class stayed within its margin's derivation (worst near figures on the tree estimate: shift one leaf 9.1 ps,
+one gate 10.1, two gates 7.9, functional 8.2, 8.0 and 8.2, SRAM inputs 13.2 ps). The input ports now take
+25.1 + 3 ps, rounded up to 29 ps, at FF (3715560); their setup slack at SS is 190 ps at the section type 6 inputs.
+
+Run p2's figures (sign-off ``report.json`` and the own checks):
+
+.. code-block:: text
+
+   placed cells 104,392, logic cells 96,345, registers 14,634, cell area 14,370 um2, die 47,074 um2, utilisation 57.4%
+   hold buffers 2,460: functional between two gates 1,460, input ports 494 (+65 to scan pins), shift between two
+     leaves of one gate 218, functional between two leaves 169, functional in one leaf 42, shift between two gates 7,
+     bank inputs 5
+   setup, functional mode: +14.1 ps SS, +149.2 ps TT, +215.9 ps FF; shift mode: +825.3, +864.6, +884.1 ps
+   hold, both modes: +10.2 ps SS, +5.0 ps TT, -3.2 ps FF
+   wire 585,603 um, 0 router violations, 0 DRC violations; IR drop 1.65% (11.5 mV, estimate)
+   power at TT, own check: full load 25.124 mW (standard cells 22.863 mW, clock 6.020 mW, macros 2.261 mW),
+     partial 20.4% and idle 2.3% of full load (estimates: typical-only SRAM views)
+   coverage 94.97% lines, 94.73% branches; mutants 26 of 30, control mutants 18 of 20
+
+The full-load standard-cell power of 22.863 mW meets the goal of 23.845 mW (13.7% below release 1.1's 26.495 mW);
+the clock's share stayed at 6.0 mW, since the registers did not change.
