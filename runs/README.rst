@@ -297,6 +297,17 @@ clocks before the clock tree. A record of each run that decided something is bes
      - pass (sign-off drc and lvs)
      - 104,339 placed, 2,413 hold buffers
      - run_p.rst
+   * - p2
+     - 7d232e4, flow of da6e35d (fixed scan order, hold mending at both corners, inputs 43 ps at SS); run p's
+       placement, later stages by ORFS's stage targets in a scratch folder
+     - GDS; sign-off and own checks run; equiv, rtl, gatesim, power and ir pass
+     - +14.1 ps (sign-off)
+     - not read
+     - +10.2 ps at SS, -3.2 ps at FF at five section type 6 inputs (sign-off)
+     - 0 router violations
+     - pass (sign-off drc and lvs)
+     - 104,392 placed, 2,460 hold buffers
+     - run_p.rst (Run p2)
 
 Runs b, c and d ran side by side at four threads each. The mutants are recorded in mutants.rst. Where the cells of
 release 1.1 sit, by unit and by class, is recorded in cells_1.1.rst (``scripts/cell_breakdown.py`` on run o's routed
