@@ -326,8 +326,12 @@ and scan inputs, up to 40 ps short at FF with setup slack to spare. ``flow/scrip
 once on the saved tree and gives each endpoint inside the margin that has at least 100 ps of setup slack a
 ``BUFx2_ASAP7_75t_R`` of its own in front of the pin, round after round. We mend them here and not after routing,
 because in the ECO trial on run f the router took up the whole die, not only the touched nets. After routing, the
-ECO stage (``flow/scripts/eco_swap.tcl``) mends only slew, by threshold-voltage swaps that move no cell or wire; it
-was added after run k's routed database had one net over the slew limit at SS (runs/rebuild_k.rst).
+ECO stage (``flow/scripts/eco_swap.tcl``) mends slew and hold, by threshold-voltage swaps that move no cell or wire.
+The slew swaps were added after run k's routed database had one net over the slew limit at SS (runs/rebuild_k.rst).
+The hold swaps were added after run q missed hold at FF by 4.8 ps at three section type 6 data inputs, where the
+tree's estimate had been 35 ps optimistic (runs/run_q.rst): each endpoint under 9 ps of routed, extracted hold slack
+at either corner, outside the scan inputs, crossings and SE pins, has the cells of its worst path swapped toward a
+higher threshold voltage, from the endpoint back, while its slack rises and the setup through each cell keeps 30 ps.
 
 Run g's tree and global route against run f's, at the slow corner with the flow's parasitics (estimated wires at the
 tree, global-route wires after it):

@@ -1,7 +1,8 @@
 # ECO ON THE ROUTED DATABASE: THRESHOLD-VOLTAGE SWAPS
 # Reads the routed database as detailed routing left it (5_route_routed.odb), extracts it with the extraction rules
 # of the final stage, and mends the slew that the wire estimate before routing missed, by swapping the driver of each
-# such net for the same cell at a lower threshold voltage (_R to _L, _L to _SL). The cells of one function and size
+# such net for the same cell at a lower threshold voltage (_R to _L, _L to _SL), and then the hold slack that it
+# missed, by swapping cells of the short paths for the same cell at a higher threshold voltage (below). The cells of one function and size
 # share their outline and pin shapes across threshold voltages, so no cell moves and no wire changes. A swap is kept
 # only if the net then meets the ECO's bar and the worst setup and hold slack through the driver stay at least as
 # good as before or above zero; otherwise it is undone. The swaps are made on a fresh copy of the routed database and
@@ -182,6 +183,157 @@ foreach inst $drivers {
     puts $report "  not swapped $inst ($original): no faster cell met the bars"
   }
 }
+
+# HOLD: SWAPS TOWARD SLOWER CELLS
+# Routed and extracted, the flow's hold slack at FF lay within 5.6 ps of sign-off's near zero on every path class of
+# run p2 and run q (runs/run_q.rst), apart from the scan inputs and crossings, whose own margins in the flow's
+# constraints leave them 15 to 40 ps pessimistic, and the SE pins, which sign-off holds constant in each mode. The
+# tree's estimate, by contrast, was up to 35 ps optimistic at the section type 6 data inputs, whose long input wires
+# routing made faster. So an endpoint of the other classes whose hold slack at either corner lies below
+# ECO_HOLD_MARGIN (9 ps: 5.6 plus 3, rounded up) has the cells of its worst path swapped, from the endpoint back, for
+# the same cell at the next higher threshold voltage (_SL to _L, _L to _R), which moves no cell and no wire. A swap is
+# kept only if the endpoint's hold slack rises, the worst hold through the cell does not fall, the worst setup through
+# it stays at ECO_SETUP_RESERVE (30 ps) or above, or where it was if it was below, and no pin of its net goes over
+# the slew bar. Registers, clock gates, latches and macros are never swapped.
+source [file join [file dirname [info script]] path_class.tcl]
+set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 9.0}]
+set setup_reserve [expr {[env_var_exists_and_non_empty ECO_SETUP_RESERVE] ? $::env(ECO_SETUP_RESERVE) : 30.0}]
+
+proc slower_cell {master} {
+  foreach {from to} {_75t_SL _75t_L _75t_L _75t_R} {
+    if {[string match "*$from" $master]} {
+      set other [string range $master 0 end-[string length $from]]$to
+      if {[llength [get_lib_cells -quiet */$other]] > 0} {
+        return $other
+      }
+    }
+  }
+  return ""
+}
+
+proc swappable {inst} {
+  set master [[ord::get_db_block] findInst $inst]
+  set master [$master getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  foreach pattern {SDF* DFF* DHL* DLL* ICG*} {
+    if {[string match $pattern [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Endpoints under the margin at either corner, worst first, as {pin slack class {cells of the path, endpoint first}}.
+proc hold_short {margin} {
+  set found [dict create]
+  foreach corner $::env(CORNERS) {
+    set paths [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach path $paths {
+      set end [get_property $path endpoint]
+      set name [get_full_name $end]
+      if {![$end is_top_level_port] && [[[sta::sta_to_db_pin $end] getMTerm] getName] eq "SE"} {
+        continue
+      }
+      set class [path_class $path]
+      if {$class in {scan_input crossing}} {
+        continue
+      }
+      set slack [get_property $path slack]
+      if {[dict exists $found $name] && [lindex [dict get $found $name] 0] <= $slack} {
+        continue
+      }
+      # The points run from the clock source through the launch tree to the startpoint: only the data path counts.
+      set start_name [get_full_name [get_property $path startpoint]]
+      set started 0
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {!$started} {
+          set started [expr {[get_full_name $pin] eq $start_name}]
+          continue
+        }
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[$iterm isOutputSignal]} {
+          set cells [linsert $cells 0 [[$iterm getInst] getName]]
+        }
+      }
+      dict set found $name [list $slack $class $cells]
+    }
+  }
+  set rows {}
+  dict for {name figures} $found {
+    lappend rows [list $name {*}$figures]
+  }
+  return [lsort -real -index 1 $rows]
+}
+
+proc endpoint_slack {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    set pin [get_ports $name]
+  }
+  return [get_property $pin slack_min]
+}
+
+set short [hold_short $hold_margin]
+puts $report "ECO HOLD: bar $hold_margin ps of hold slack at every corner, setup reserve $setup_reserve ps"
+puts $report "before: [llength $short] endpoints under the bar"
+set hold_swaps 0
+foreach row $short {
+  lassign $row end slack class cells
+  set before $slack
+  foreach inst $cells {
+    if {[endpoint_slack $end] >= $hold_margin} {
+      break
+    }
+    if {![swappable $inst]} {
+      continue
+    }
+    set original [[master_of $inst] getName]
+    while {[endpoint_slack $end] < $hold_margin} {
+      set current [[master_of $inst] getName]
+      set next [slower_cell $current]
+      if {$next eq ""} break
+      set end_before [endpoint_slack $end]
+      set setup_before [worst_slack $inst max]
+      set hold_before [worst_slack $inst min]
+      replace_cell $inst $next
+      set setup_after [worst_slack $inst max]
+      set over 0
+      foreach item [slew_over $scale] {
+        if {[driver_of [lindex $item 0]] eq $inst} {
+          set over 1
+        }
+      }
+      if {[endpoint_slack $end] <= $end_before || [worst_slack $inst min] < $hold_before || $over ||
+          $setup_after < min($setup_before, $setup_reserve)} {
+        replace_cell $inst $current
+        break
+      }
+    }
+    set final [[master_of $inst] getName]
+    if {$final ne $original} {
+      lappend swaps $inst $final
+      incr hold_swaps
+      puts $report [format "  swapped %s: %s to %s for %s (%s), endpoint hold now %.1f ps, worst setup through it %.1f ps" \
+        $inst $original $final $end $class [endpoint_slack $end] [worst_slack $inst max]]
+    }
+  }
+  puts $report [format "  %s (%s): hold %.1f to %.1f ps" $end $class $before [endpoint_slack $end]]
+}
+set end_short [hold_short $hold_margin]
+puts $report "after: $hold_swaps cells swapped, [llength $end_short] endpoints under the bar"
+foreach row $end_short {
+  puts $report [format "  still under the bar: %s %.1f ps (%s)" {*}[lrange $row 0 2]]
+}
+puts $report [format "worst hold %.1f ps, worst setup %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}] \
+  [expr {1e12 * [sta::worst_slack_cmd max]}]]
 
 # ECO_FAIL_SCALE below 1 lowers the limit at which the stage stops, to show it stop on a bad input.
 set fail_scale [expr {[env_var_exists_and_non_empty ECO_FAIL_SCALE] ? $::env(ECO_FAIL_SCALE) : 1.0}]
