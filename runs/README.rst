@@ -308,6 +308,27 @@ clocks before the clock tree. A record of each run that decided something is bes
      - pass (sign-off drc and lvs)
      - 104,392 placed, 2,460 hold buffers
      - run_p.rst (Run p2)
+   * - q
+     - 7d232e4, flow of 3715560 (input ports at 29 ps at FF); ``make signoff`` from an empty folder, stopped once in
+       the tree stage and gone on from the saved placement
+     - GDS, views, own checks and sign-off (27 passed; slack failed)
+     - +11.5 ps (sign-off)
+     - not read
+     - -4.8 ps at FF at three section type 6 inputs (sign-off)
+     - 0 router violations
+     - pass (sign-off drc and lvs)
+     - 104,434 placed, 2,509 hold buffers
+     - run_q.rst
+   * - q2
+     - run q with the ECO stage's hold swaps (fc1a877), ECO and final stages run again on a copy of run q's folder
+     - GDS, views; sign-off's slack, equiv, electrical and clocks pass
+     - +11.5 ps (sign-off)
+     - not read
+     - +1.6 ps at FF, +10.9 ps at TT, +19.3 ps at SS (sign-off)
+     - 0 router violations
+     - as run q
+     - 104,434 placed, 2,509 hold buffers, 11 cells swapped
+     - run_q.rst (Run q2)
 
 Runs b, c and d ran side by side at four threads each. The mutants are recorded in mutants.rst. Where the cells of
 release 1.1 sit, by unit and by class, is recorded in cells_1.1.rst (``scripts/cell_breakdown.py`` on run o's routed
