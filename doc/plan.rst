@@ -854,6 +854,12 @@ The own checks judge the first three on the routed database and write a miss to 
   commit d4b47fb took 912 s.
 - The die at most 47,074 um2, the outline of release 1.2 (Floorplan), held by sign-off's ``goals`` check.
 
+Release 1.2 (runs/release_1.2.rst) meets four of them: 2,509 hold buffers, 22.865 mW of standard-cell power at full
+load (clock 6.020 mW), the die of 47,074 um2, and CI at 855 s. It misses the placed-cell goal with 104,434 cells
+after three attempts (mapping against the clock, delay lines of alternate polarity, hold margins by class with the
+scan order by leaf), and the row stays in tb/pending. What remains is arithmetic: the MAC lane and the solver, with
+their multipliers on 4-bit slices, hold 16,997 and 24,059 cells against the plan's 7,000 and 6,000 (run p2).
+
 Size
 ----
 

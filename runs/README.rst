@@ -329,6 +329,17 @@ clocks before the clock tree. A record of each run that decided something is bes
      - as run q
      - 104,434 placed, 2,509 hold buffers, 11 cells swapped
      - run_q.rst (Run q2)
+   * - release 1.2
+     - 1a6e6fa (RTL 7d232e4), ``make release JOBS=8 SIGNOFF_JOBS=8`` from a clean checkout into an empty folder
+     - GDS, views and their checks, own checks, SIGNOFF PASS with the release bars (30 passed), final DEF equal to
+       run q2's
+     - +11.5 ps (sign-off)
+     - not read
+     - +1.6 ps at FF, +10.9 ps at TT, +19.3 ps at SS (sign-off)
+     - 0 router violations
+     - pass (sign-off drc and lvs)
+     - 104,434 placed, 2,509 hold buffers
+     - release_1.2.rst
 
 Runs b, c and d ran side by side at four threads each. The mutants are recorded in mutants.rst. Where the cells of
 release 1.1 sit, by unit and by class, is recorded in cells_1.1.rst (``scripts/cell_breakdown.py`` on run o's routed
