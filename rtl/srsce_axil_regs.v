@@ -103,6 +103,9 @@ module srsce_axil_regs (
   wire write_idle = ~(write_accept_q | write_execute_q | write_command_q | write_response_q);
   wire read_idle = ~(read_accept_q | read_response_q);
 
+  // A master in reset withdraws its valids, so a request is carried out only on its handshake
+  wire write_handshake = write_accept_q & axil_awvalid & axil_wvalid;
+
   assign axil_awready = write_accept_q & ~rst;
   assign axil_wready = write_accept_q & ~rst;
   assign axil_bvalid = write_response_q & ~rst;
@@ -151,7 +154,7 @@ module srsce_axil_regs (
       if (write_idle & axil_awvalid & axil_wvalid & (~axil_arvalid | read_idle)) begin
         write_accept_q <= 1'b1;
       end
-      write_execute_q <= write_accept_q;
+      write_execute_q <= write_handshake;
       if (write_execute_q) begin
         if (launch_command) begin
           write_command_q <= 1'b1;
@@ -341,7 +344,7 @@ module srsce_axil_regs (
   // READ CHANNEL
   // Read data is taken at the address handshake, so a write committed in the same cycle is not yet visible
   wire [9:0] read_address = axil_araddr[11:2];
-  wire       read_take = read_accept_q & ~rst;
+  wire       read_take = read_accept_q & axil_arvalid & ~rst;
   wire [2:0] status_levels = {timeout_level, config_error_level, done_level};
   wire       phase_armed = (phase == 3'd1);
   wire       phase_busy = (phase >= 3'd2);
@@ -405,7 +408,7 @@ module srsce_axil_regs (
       read_response_q <= 1'b0;
     end else begin
       read_accept_q <= read_idle & axil_arvalid;
-      if (read_accept_q) begin
+      if (read_take) begin
         read_response_q <= 1'b1;
       end else if (read_response_q & axil_rready) begin
         read_response_q <= 1'b0;

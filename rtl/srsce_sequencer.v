@@ -62,8 +62,7 @@ module srsce_sequencer (
   output reg          weight_start,
   output wire         weight_active,
   output wire         weight_open_next,        // next value of the weight phase without a unit clear
-  input  wire         weight_done,
-  input  wire         last_weight_taken,       // last beat of the job accepted at the port
+  input  wire         weight_done,             // last beat of the job accepted at the port
   output wire         unit_clear,
   output wire         front_enable,
   output wire         st6_enable,
@@ -98,7 +97,8 @@ module srsce_sequencer (
 
   // COMMAND DECODE
   wire command_new = (command_toggle ^ command_ack) & ~command_busy;
-  wire do_abort = command_new & command_code[1] & ~idle;
+  wire weights_finished;
+  wire do_abort = command_new & command_code[1] & ~idle & ~weights_finished;
   wire do_clear = command_new & command_code[2];
   wire do_arm = command_new & command_code[0] & idle;
   wire refuse_arm = command_new & command_code[0] & ~idle;
@@ -172,7 +172,7 @@ module srsce_sequencer (
   // A stopped unit keeps its last outputs, so its done pulses count only after its start has been taken
   wire front_finished = estimate_q & ~front_start & front_done;
   wire st6_finished = override_q & ~st6_start & st6_done;
-  wire weights_finished = weights_q & ~weight_start & weight_done;
+  assign weights_finished = weights_q & ~weight_start & weight_done;
 
   // PHASE UPDATE
   always @(posedge clk) begin
@@ -286,31 +286,23 @@ module srsce_sequencer (
   end
 
   // JOB COUNTERS
-  // The engine reports done a cycle after the last beat, so the count stops at the beat itself
-  reg job_counted;
-
   always @(posedge clk) begin
     if (rst) begin
       st6_ran <= 1'b0;
       srs_length_errors <= 16'd0;
       job_cycles <= 32'd0;
-      job_counted <= 1'b0;
     end else if (armed_q & job_start & ~do_abort) begin
       st6_ran <= 1'b0;
       srs_length_errors <= 16'd0;
       job_cycles <= 32'd0;
-      job_counted <= 1'b0;
     end else begin
-      if (weights_q & last_weight_taken) begin
-        job_counted <= 1'b1;
-      end
       if (st6_start) begin
         st6_ran <= 1'b1;
       end
       if ((estimate_q | front_tail_q) & ~front_start & front_length_error) begin
         srs_length_errors <= srs_length_errors + 16'd1;
       end
-      if (running & ~job_counted) begin
+      if (running) begin
         job_cycles <= job_cycles + 32'd1;
       end
     end

@@ -2,6 +2,7 @@
 module srsce_st6 (
   input  wire          clk,
   input  wire          rst,
+  input  wire          core_rst,
   input  wire          scan_en,
   input  wire          start,
   input  wire [7:0]    st6_sections,
@@ -34,6 +35,7 @@ module srsce_st6 (
   localparam [2:0] PARSE_EXPONENT = 3'd2;
   localparam [2:0] PARSE_SAMPLE   = 3'd3;
   localparam [2:0] PARSE_FLUSH    = 3'd4;
+  localparam [2:0] PARSE_REST     = 3'd5;
 
   // PHASE STATE
   reg         busy_reg;
@@ -42,6 +44,7 @@ module srsce_st6 (
   reg         timed_out;
   reg         done_reg;
   reg         timeout_reg;
+  reg         section_open;          // a beat without st6_tlast was the last one accepted
 
   reg         peek_full;
   reg  [21:0] peek_key;
@@ -187,7 +190,7 @@ module srsce_st6 (
       timed_out  <= 1'b0;
     end else if (start) begin
       busy_reg   <= 1'b1;
-      stream_reg <= 1'b0;
+      stream_reg <= section_open;
       ending_reg <= 1'b0;
       timed_out  <= 1'b0;
     end else if (finish) begin
@@ -203,6 +206,18 @@ module srsce_st6 (
       stream_reg <= 1'b1;
     end else if (stream_reg & st6_tvalid & st6_tlast) begin
       stream_reg <= 1'b0;
+    end
+  end
+
+  // OPEN SECTION
+  // A phase that ends by the timeout or an abort can leave the rest of a section on the stream. The flag survives
+  // the next start and the unit clear, so that the next phase accepts that rest up to st6_tlast and drops it
+  // uncounted instead of reading its beats as section starts.
+  always @(posedge clk) begin
+    if (core_rst) begin
+      section_open <= 1'b0;
+    end else if (stream_reg & st6_tvalid) begin
+      section_open <= ~st6_tlast;
     end
   end
 
@@ -366,8 +381,10 @@ module srsce_st6 (
   end
 
   always @(posedge clk) begin
-    if (rst | start) begin
+    if (rst) begin
       parse_state <= PARSE_HEADER0;
+    end else if (start) begin
+      parse_state <= section_open ? PARSE_REST : PARSE_HEADER0;
     end else if (beat_valid) begin
       parse_state <= parse_next;
       flush_error <= flush_next;
@@ -414,7 +431,7 @@ module srsce_st6 (
       taken_reg   <= 8'd0;
       dropped_reg <= 16'd0;
       length_reg  <= 8'd0;
-    end else if (section_end) begin
+    end else if (section_end & (parse_state != PARSE_REST)) begin
       if (end_taken) begin
         taken_reg <= taken_reg + 8'd1;
       end

@@ -95,7 +95,7 @@ module srsce_weight_engine #(
 
   srsce_clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (rst | start | (active & ((|beat_full) | wgt_valid | beat_valid | done))),
+    .enable    (rst | start | (active & ((|beat_full) | wgt_valid | beat_valid))),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );

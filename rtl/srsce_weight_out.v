@@ -27,7 +27,7 @@ module srsce_weight_out #(
   output wire [5:0]              wgt_subband,
   output wire [4:0]              wgt_antenna,
   output wire                    wgt_last,
-  output reg                     done
+  output wire                    done
 );
 
   localparam L = MAC_LANES;
@@ -159,12 +159,7 @@ module srsce_weight_out #(
   assign wgt_last = head[143];
   assign wgt_valid = valid_q;
 
-  always @(posedge clk) begin
-    if (rst | start) begin
-      done <= 1'b0;
-    end else begin
-      done <= accept & wgt_last;
-    end
-  end
+  // The job ends at the edge that accepts its last beat, so that every command after it finds the core idle
+  assign done = accept & wgt_last;
 
 endmodule

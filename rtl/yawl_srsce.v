@@ -288,7 +288,6 @@ module yawl_srsce #(
     .weight_active      (weight_active),
     .weight_open_next   (weight_open_next),
     .weight_done        (weight_done),
-    .last_weight_taken  (wgt_valid & wgt_ready & wgt_last),
     .unit_clear         (unit_clear),
     .front_enable       (front_enable),
     .st6_enable         (st6_enable),
@@ -407,6 +406,7 @@ module yawl_srsce #(
   srsce_st6 u_st6 (
     .clk             (st6_clk),
     .rst             (unit_rst),
+    .core_rst        (core_rst),
     .scan_en         (scan_en),
     .start           (st6_start),
     .st6_sections    (st6_sections),

@@ -432,6 +432,9 @@
   // Holds a write response, then a read response, across a fabric reset.
   task automatic axil_hold_response(input bit do_write, input logic [11:0] address, input logic [31:0] data);
     int edges;
+    bit address_taken;
+    bit data_taken;
+    bit read_taken;
     axil_acquire();
     fabric_step();
     if (do_write) begin
@@ -449,16 +452,19 @@
     edges = 0;
     while (!(do_write ? axil_bvalid : axil_rvalid)) begin
       @(posedge fabric_clk);
-      if (axil_awvalid && axil_awready)
-        axil_awvalid = 1'b0;
-      if (axil_wvalid && axil_wready)
-        axil_wvalid = 1'b0;
-      if (axil_arvalid && axil_arready)
-        axil_arvalid = 1'b0;
+      address_taken = axil_awvalid && axil_awready;
+      data_taken = axil_wvalid && axil_wready;
+      read_taken = axil_arvalid && axil_arready;
       edges = edges + 1;
       if (edges > 2000)
         fatal("no AXI4-Lite response to hold");
       @(negedge clk);
+      if (address_taken)
+        axil_awvalid = 1'b0;
+      if (data_taken)
+        axil_wvalid = 1'b0;
+      if (read_taken)
+        axil_arvalid = 1'b0;
     end
     repeat (2) fabric_step();
   endtask

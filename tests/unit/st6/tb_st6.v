@@ -40,6 +40,7 @@ module tb_st6;
   srsce_st6 u_st6 (
     .clk             (clk),
     .rst             (rst),
+    .core_rst        (rst),
     .scan_en         (1'b0),
     .start           (start),
     .st6_sections    (st6_sections),

@@ -174,8 +174,8 @@ module tb_weight_engine;
   always @(posedge clk) begin
     if (done) begin
       done_count = done_count + 1;
-      if (received != beat_count) begin
-        $display("ERROR done before the last beat");
+      if (!(wgt_valid && wgt_ready && wgt_last) || received + 1 != beat_count) begin
+        $display("ERROR done apart from the handshake of the last beat");
         errors = errors + 1;
       end
     end

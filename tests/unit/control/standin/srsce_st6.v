@@ -2,6 +2,7 @@
 module srsce_st6 (
   input  wire          clk,
   input  wire          rst,
+  input  wire          core_rst,
   input  wire          scan_en,
   input  wire          start,
   input  wire [7:0]    st6_sections,

@@ -1,4 +1,4 @@
-// Bench stand-in for the weight engine: one beat per antenna and subband, done registered after the last beat.
+// Bench stand-in for the weight engine: one beat per antenna and subband, done with the last beat.
 module srsce_weight_engine #(
   parameter MAC_LANES = 2
 ) (
@@ -22,7 +22,7 @@ module srsce_weight_engine #(
   output reg  [5:0]    wgt_subband,
   output reg  [4:0]    wgt_antenna,
   output wire          wgt_last,
-  output reg           done
+  output wire          done
 );
 
   reg [7:0] lead_in;
@@ -40,10 +40,11 @@ module srsce_weight_engine #(
   assign bank_address = 64'd0;
   assign wgt_data = {122'd0, wgt_subband};
   assign wgt_exponent = 4'd3;
+  assign done = ~rst & wgt_valid & wgt_ready & wgt_last;
+
   assign wgt_last = wgt_valid & ({1'b0, wgt_antenna} == antennas - 6'd1) & ({1'b0, wgt_subband} == (prb_count >> 2) - 7'd1);
 
   always @(posedge clk) begin
-    done <= ~rst & wgt_valid & wgt_ready & wgt_last;
     if (rst) begin
       beat_valid <= 1'b0;
       wgt_subband <= 6'd0;
