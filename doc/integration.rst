@@ -440,7 +440,9 @@ Either reset may be asserted alone, at any time.
        (done and errors) are cleared. The register file keeps its contents.
      - ``srs_tready``, ``st6_tready`` and ``wgt_valid`` fall at the second ``clk`` edge, pending weights are lost,
        and a transfer that completed before is taken or given. After the reset, the SRS input accepts and drops beats
-       until one with ``srs_tuser``, which it holds for the next job.
+       until one with ``srs_tuser``, which it holds for the next job. The rest of a section cut by a core reset would
+       be read as section starts, so the SoC must reset the section type 6 source with the core, or assert the core
+       reset only between sections.
    * - ``fabric_rst_n`` alone
      - The AXI4-Lite interface and the register file return to 0, ``IRQ_ENABLE`` included. An armed or running job
        goes on with its own copy of the job registers.

@@ -242,27 +242,31 @@ symbol, and any other is a stale one.
      - taken: samples written, counts toward ``ST6_SECTIONS``, counted in ``ST6_COUNTS.TAKEN``
    * - stale, or ``ueId`` not among the job's active UEs, or ``sectionType`` not 6, or ``compMeth`` above 1
      - accepted and dropped, counted in ``ST6_COUNTS.DROPPED``, does not count toward ``ST6_SECTIONS``
-   * - later symbol
+   * - later symbol, whatever its other fields hold
      - not accepted: the override phase ends, and the section stays on the stream for its own job
    * - ``st6_tlast`` before the section's length, or missing at its end
      - counted in ``ERRORS.ST6_LENGTH``; beats up to ``st6_tlast`` are consumed, samples already written stay, and the
-       section counts toward ``ST6_SECTIONS``
+       section counts toward ``ST6_SECTIONS`` and in ``ST6_COUNTS.TAKEN``
 
 The first active UE whose ``UE_ID`` equals ``ueId`` is addressed. Dropped sections get no length check. A section cut
 inside its header counts as taken, with a length error, when the beats that arrived would have been taken. When the
 timeout ends the phase inside a section, the samples of the beats already accepted stay written, and the section is
 not counted.
 
-Override throughput is one beat per cycle inside a section, and each section start costs three cycles (beat 0 is
-examined before it is accepted). A read-modify-write never meets a pending write to the same bank, because
-consecutive sample beats address different banks or are separated by an exponent beat.
+``STATUS.ST6_TIMEOUT`` is set when the timeout expires before the phase closes, which is two cycles after the last
+beat of the last counted section is accepted, or three cycles after beat 0 of a later section is offered.
+
+Override throughput is one beat per cycle inside a section, and each section start adds three cycles in which no
+beat is accepted (beat 0 is examined before it is accepted). A read-modify-write never meets a pending write to the
+same bank, because consecutive sample beats address different banks or are separated by an exponent beat.
 
 Weight stream
 -------------
 
-Weights leave subband by subband, and within a subband one beat per antenna. The order of antennas within a subband is
-free (the lanes interleave), and ``wgt_subband`` and ``wgt_antenna`` name each beat. ``wgt_exponent`` is the same for
-every beat of a subband. ``wgt_last`` marks the last beat of the job, which is the job's S x N-th beat.
+Weights leave subband by subband, in increasing subband order, and within a subband one beat per antenna. The order
+of antennas within a subband is free (the lanes interleave), and ``wgt_subband`` and ``wgt_antenna`` name each beat.
+``wgt_exponent`` is the same for every beat of a subband. ``wgt_last`` marks the last beat of the job, which is the
+job's S x N-th beat.
 
 Registers
 ---------
@@ -289,7 +293,8 @@ The register file is on ``fabric_clk``. Registers are 32 bits, unused bits read 
      - ``STATUS``
      - RO
      - [0] ``ARMED``, [1] ``BUSY``, [2] ``DONE``, [3] ``CONFIG_ERROR``, [4] ``ST6_TIMEOUT``, [5] ``CORE_RESET``,
-       [10:8] ``PHASE`` (0 idle, 1 armed, 2 estimate, 3 override, 4 weights), [12] ``SRS_DROP`` (input in the drop state)
+       [10:8] ``PHASE`` (0 idle, 1 armed, 2 estimate, 3 override, 4 weights), [12] ``SRS_DROP`` (input in the drop
+       state). ``ARMED`` is set in ``PHASE`` 1 and ``BUSY`` in ``PHASE`` 2 to 4.
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
@@ -297,7 +302,7 @@ The register file is on ``fabric_clk``. Registers are 32 bits, unused bits read 
    * - 0x010
      - ``ST6_COUNTS``
      - RO
-     - [15:0] ``TAKEN``, [31:16] ``DROPPED``, for the current or last job
+     - [15:0] ``TAKEN``, [31:16] ``DROPPED`` (holds at 0xFFFF), for the current or last job
    * - 0x014
      - ``ERRORS``
      - RO
@@ -305,8 +310,8 @@ The register file is on ``fabric_clk``. Registers are 32 bits, unused bits read 
    * - 0x018
      - ``JOB_CYCLES``
      - RO
-     - core cycles from the job's first SRS beat (or from the accepted arm, when the job starts from a held beat) to
-       its last weight beat
+     - core cycles from the edge at which the job's first SRS beat is accepted (or the core accepts the arm, when
+       the job starts from a held beat) to the edge at which its last weight beat is accepted
    * - 0x040
      - ``PRB``
      - RW
@@ -334,7 +339,7 @@ The register file is on ``fabric_clk``. Registers are 32 bits, unused bits read 
    * - 0x070
      - ``NOISE_VAR``
      - RW
-     - [31:0] noise variance, added to the Gram diagonal
+     - [31:0] noise variance, unsigned, added to the Gram diagonal
    * - 0x074
      - ``JOB_ID``
      - RW
@@ -348,8 +353,11 @@ The register file is on ``fabric_clk``. Registers are 32 bits, unused bits read 
      - RW
      - [31:0] core cycles that the override phase may last; 0 means no limit
 
+``ST6_COUNTS``, ``ERRORS`` and ``JOB_CYCLES`` are cleared when a job starts and by a core reset, and a rejected arm
+leaves them.
+
 Between responses, ``axil_bresp`` keeps the last write response, and ``axil_rresp`` and ``axil_rdata`` the last read
-response, until the next response or a fabric reset.
+response, until the next response or a fabric reset, which sets them to 0.
 
 The interrupt is ``irq = |(STATUS[4:2] & IRQ_ENABLE[2:0])``. ``DONE``, ``CONFIG_ERROR`` and ``ST6_TIMEOUT`` are levels
 held in the core until the next accepted arm, a ``CLEAR`` command or a core reset, so they survive a fabric reset.
@@ -366,6 +374,8 @@ holds it for the next job.
 Responses and collisions
 ------------------------
 
+A ``STATUS`` read after the response of a ``COMMAND`` write shows its outcome.
+
 .. list-table::
    :header-rows: 1
 
@@ -376,14 +386,15 @@ Responses and collisions
    * - ``ARM`` while armed or busy
      - SLVERR, no effect on the job
    * - ``ARM`` in idle
-     - OKAY once the core has checked and copied the job registers (or set ``CONFIG_ERROR``); ``STATUS`` read after the
-       response shows the outcome
+     - OKAY once the core has checked and copied the job registers (or set ``CONFIG_ERROR``)
    * - ``ABORT`` while armed or busy
      - OKAY; the job ends without ``DONE``, pending weights are discarded, and the SRS input goes to the drop state
    * - ``ABORT`` in idle
      - OKAY, no effect
    * - ``ARM`` and ``ABORT`` in one write
      - ``ABORT`` alone is carried out
+   * - ``CLEAR`` with ``ARM`` or ``ABORT`` in one write
+     - both are carried out, the ``CLEAR`` first, with the other command's response
    * - ``CLEAR``
      - OKAY; clears ``DONE``, ``CONFIG_ERROR`` and ``ST6_TIMEOUT``
    * - write to a job register while armed or busy

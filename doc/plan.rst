@@ -570,6 +570,8 @@ together with the logic behind it.
    * - ``rst_n`` alone
      - the job is aborted, the sequencer returns to idle and the SRS input to the drop state, and the status levels
        (done, errors) are cleared. The register file is kept. Command writes answer SLVERR while the core is in reset.
+       The rest of a section cut by a core reset would be read as section starts, so the SoC resets the section type 6
+       source with the core, or asserts the core reset only between sections.
    * - ``fabric_rst_n`` alone
      - the AXI4-Lite interface and the register file return to their reset values. An armed or running job goes on
        with its shadow copy, and the interrupt status is rebuilt from the core's levels when the fabric leaves reset.
@@ -956,7 +958,9 @@ the bench (run ``test=workload``) and the units' own benches:
      - about 56,000, against 75,000 (82,000 at one lane)
      - 55,823
 
-A 256-PRB symbol takes about 152,000 cycles (143 us at one lane, run ``test=prb256``), within the 500 us slot.
+At the same load, with the section type 6 UE in 64 sections of 4 PRBs, a 256-PRB symbol takes 222,097 cycles
+(209.0 us) at one lane and 193,990 at three (runs/prb256_full_load.rst), within the 500 us slot. Run
+``test=prb256``, with 32 antennas and 2 UEs and no section type 6, takes 151,884 cycles (143 us).
 
 The bank read into a lane operand register has 941 - 28 = 913 ps, less 240 ps of access (218 ps with a 10% derate),
 1.05 x 250 ps of mux and wire, about 27 ps of clock derate on the unshared branches and 30 ps of setup, which leaves

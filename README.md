@@ -52,14 +52,14 @@ rebuild of 3ff87b2 is not shown to repeat run h.
 
 ## Targets and results
 
-All figures are from the release 1.2 run (one `make release` from a clean checkout of commit 1a6e6fa,
-runs/release_1.2.rst), at `MAC_LANES` = 1. Release 1.1's are in runs/release_1.1.rst and release 1.0's in
-runs/release_1.0.rst.
+Unless the run column names a record, the figures are from the release 1.2 run (one `make release` from a clean
+checkout of commit 1a6e6fa, runs/release_1.2.rst), at `MAC_LANES` = 1. Release 1.1's are in runs/release_1.1.rst
+and release 1.0's in runs/release_1.0.rst.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | 64-PRB symbol, full load, to finished weights | at most 75,000 cycles (82,000 at one lane) | 55,823 cycles | bench `test=workload`, sign-off |
-| 256-PRB symbol | within the 500 us slot | 151,884 cycles (143 us) | bench `test=prb256`, sign-off |
+| 256-PRB symbol at the 64-PRB full load, to finished weights | within the 500 us slot | 222,097 cycles (209.0 us), 193,990 at `MAC_LANES` = 3; the bench's `test=prb256` (32 antennas, 2 UEs, no section type 6) 151,884 cycles (143 us) | runs/prb256_full_load.rst; bench `test=prb256`, sign-off |
 | wake, first SRS beat offered to its acceptance | at most 4 cycles | 3 cycles | bench `test=workload`, sign-off |
 | setup with OCV | met at every corner | +11.5 ps at SS, +153.3 ps at TT, +219.6 ps at FF (functional mode; outputs +58.7 ps at SS, `st6_tready`); shift mode +838.5 ps at SS | sign-off |
 | hold | met at every corner | +1.6 ps at FF, +10.9 ps at TT, +19.3 ps at SS, both modes (`st6_tdata[14]`) | sign-off |
