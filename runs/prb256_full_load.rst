@@ -3,8 +3,8 @@
 
 The specification asks that a 256-PRB symbol at the 64-PRB full load (32 antennas, 4 UEs, section type 6 for one
 UE) fit the 500 us slot. The bench's ``test=prb256`` has 32 antennas and 2 UEs without section type 6, so its
-151,884 cycles do not show that target. We ran the full load once, on the RTL of commit 777fd28 (the RTL frozen at
-7d232e4), with no new test.
+151,884 cycles do not show that target. We ran the full load on the RTL of commit 777fd28 and again on that of
+commit 646b02d (a job ends at the edge of its last weight beat), with no new test. Both gave the figures below.
 
 The case follows ``workload`` in ``model/gen_cases.py`` at 256 PRBs: 32 antennas, cyclic shifts 0, 3, 6 and 9, the
 workload's ``ueId`` values, ``ROOT`` 413 as in ``prb256`` (N_zc 761), and UE 1's section type 6 in 64 sections of
