@@ -247,6 +247,8 @@ symbol, and any other is a stale one.
    * - ``st6_tlast`` before the section's length, or missing at its end
      - counted in ``ERRORS.ST6_LENGTH``; beats up to ``st6_tlast`` are consumed, samples already written stay, and the
        section counts toward ``ST6_SECTIONS`` and in ``ST6_COUNTS.TAKEN``
+   * - rest of a section that the timeout or an ``ABORT`` cut in an earlier job
+     - accepted at once by the next override phase and dropped up to its ``st6_tlast``, counted nowhere
 
 The first active UE whose ``UE_ID`` equals ``ueId`` is addressed. Dropped sections get no length check. A section cut
 inside its header counts as taken, with a length error, when the beats that arrived would have been taken. When the
@@ -389,7 +391,7 @@ A ``STATUS`` read after the response of a ``COMMAND`` write shows its outcome.
      - OKAY once the core has checked and copied the job registers (or set ``CONFIG_ERROR``)
    * - ``ABORT`` while armed or busy
      - OKAY; the job ends without ``DONE``, pending weights are discarded, and the SRS input goes to the drop state
-   * - ``ABORT`` in idle
+   * - ``ABORT`` in idle, or in the cycle in which the last weight beat is accepted
      - OKAY, no effect
    * - ``ARM`` and ``ABORT`` in one write
      - ``ABORT`` alone is carried out
