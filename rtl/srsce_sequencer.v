@@ -91,6 +91,7 @@ module srsce_sequencer (
   reg bank_tail_q;
   reg clear_first_q;
   reg clear_second_q;
+  reg input_abort_q;                           // the SRS input takes an abort one edge after the phases
 
   wire idle = ~(armed_q | estimate_q | override_q | weights_q);
   wire running = estimate_q | override_q | weights_q;
@@ -98,7 +99,8 @@ module srsce_sequencer (
   // COMMAND DECODE
   wire command_new = (command_toggle ^ command_ack) & ~command_busy;
   wire weights_finished;
-  wire do_abort = command_new & command_code[1] & ~idle & ~weights_finished;
+  wire abort_command = command_new & command_code[1] & ~idle;
+  wire do_abort = abort_command & ~weights_finished;
   wire do_clear = command_new & command_code[2];
   wire do_arm = command_new & command_code[0] & idle;
   wire refuse_arm = command_new & command_code[0] & ~idle;
@@ -150,7 +152,6 @@ module srsce_sequencer (
   wire check_ok = prb_ok & antennas_ok & ues_ok & length_ok & root_ok & ue_ok;
 
   assign input_arm = command_busy & check_ok;
-  assign input_abort = do_abort;
 
   // COMMAND HANDSHAKE
   // In reset the acknowledge follows the toggle, so a command issued around a core reset completes as SLVERR
@@ -175,8 +176,11 @@ module srsce_sequencer (
   assign weights_finished = weights_q & ~weight_start & weight_done;
 
   // PHASE UPDATE
+  // An abort that meets the last weight beat finds the job done. The phases end the same way in that edge, so
+  // they take the abort command without the beat's handshake, and wgt_ready reaches only the done level, the
+  // weights phase, the unit clear and the input's abort register.
   always @(posedge clk) begin
-    if (rst | do_abort) begin
+    if (rst | abort_command) begin
       armed_q <= 1'b0;
       estimate_q <= 1'b0;
       override_q <= 1'b0;
@@ -225,18 +229,23 @@ module srsce_sequencer (
       bank_tail_q <= 1'b0;
       clear_first_q <= 1'b0;
       clear_second_q <= 1'b0;
+      input_abort_q <= 1'b0;
     end else begin
       front_tail_q <= estimate_q;
       st6_tail_q <= override_q;
       bank_tail_q <= running;
       clear_first_q <= do_abort;
       clear_second_q <= clear_first_q;
+      input_abort_q <= do_abort;
     end
   end
 
+  assign input_abort = input_abort_q;
+
   // NEXT WEIGHT PHASE
   // The weight stream's valid register is loaded from the next phase and clear state, so that the port comes
-  // straight from a register. The order of the conditions follows the phase update above.
+  // straight from a register. The order of the conditions follows the phase update above, except that the end of
+  // the phase is left out: the last beat's handshake leaves no beat stored, so the valid register falls without it.
   reg weights_next;
 
   always @(*) begin
@@ -247,10 +256,7 @@ module srsce_sequencer (
     if (st6_finished) begin
       weights_next = 1'b1;
     end
-    if (weights_finished) begin
-      weights_next = 1'b0;
-    end
-    if (rst | do_abort) begin
+    if (rst | abort_command) begin
       weights_next = 1'b0;
     end
   end
@@ -291,7 +297,7 @@ module srsce_sequencer (
       st6_ran <= 1'b0;
       srs_length_errors <= 16'd0;
       job_cycles <= 32'd0;
-    end else if (armed_q & job_start & ~do_abort) begin
+    end else if (armed_q & job_start & ~abort_command) begin
       st6_ran <= 1'b0;
       srs_length_errors <= 16'd0;
       job_cycles <= 32'd0;
