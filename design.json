@@ -83,7 +83,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=axil",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=collisions"
     ],
     "timescale": "1ns/1ps"
   },

@@ -12,9 +12,11 @@ module yawl_srsce_tb;
   localparam logic [11:0] JOB_CYCLES = 12'h018;
   localparam logic [11:0] PRB = 12'h040;
   localparam logic [11:0] LAYOUT = 12'h044;
+  localparam logic [11:0] UE_ID = 12'h060;
   localparam logic [11:0] NOISE_VAR = 12'h070;
   localparam logic [11:0] JOB_ID = 12'h074;
   localparam logic [11:0] ST6_SECTIONS = 12'h078;
+  localparam logic [11:0] ST6_TIMEOUT = 12'h07C;
   localparam logic [31:0] ID_VALUE = 32'h5352_4345;
   localparam logic [31:0] ARM = 32'h1;
   localparam logic [31:0] ABORT = 32'h2;
@@ -705,6 +707,14 @@ module yawl_srsce_tb;
         last_read = {axil_rresp, axil_rdata};
       end
     end
+  end
+
+  // W handshakes, so that a test can place a command against the streams
+  longint write_data_cycle;      // clk cycle of the last W handshake
+
+  always @(posedge fabric_clk) begin : write_data_monitor
+    if (axil_wvalid && axil_wready)
+      write_data_cycle = cycle;
   end
 
   // IRQ
@@ -1548,6 +1558,10 @@ module yawl_srsce_tb;
       "fabric_reset": test_fabric_reset();
       "axil": test_axil();
       "malformed": test_malformed();
+      "st6_cut": test_st6_cut();
+      "abort_last": test_abort_last();
+      "fabric_withdrawn": test_fabric_withdrawn();
+      "collisions": test_collisions();
       default: fatal($sformatf("unknown test '%s'", test_name));
     endcase
     repeat (16) @(posedge clk);

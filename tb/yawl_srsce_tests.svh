@@ -808,3 +808,507 @@
     add_section_copies(2, 1'b1);
     run_job(2);
   endtask
+
+  // COLLISIONS
+  // Stops the streams and forgets the last test's jobs, so that another test can power the block up again.
+  task automatic settle_bench();
+    srs_move(srs_length, srs_length);
+    st6_move(st6_length, st6_length);
+    wgt_ready_mode = 0;
+    poll_enable = 1'b0;
+    active_job = -1;
+    weight_job = -1;
+    srs_hold_expected = 1'b0;
+    srs_dropping = 1'b0;
+    srs_held = -1;
+    irq_enable_written = 3'b000;
+  endtask
+
+  task automatic test_collisions();
+    watchdog_cycles = 400000;
+    test_st6_cut();
+    settle_bench();
+    test_abort_last();
+    settle_bench();
+    test_fabric_withdrawn();
+  endtask
+
+  // SECTION CUT BY THE TIMEOUT OR AN ABORT
+  // Sections start above the weak case's 16 PRBs, so their samples are read and ignored and the case's weights stand.
+  localparam int SECTION_START_PRB = 200;
+  localparam int CUT_PRBS = 6;
+  localparam int NEXT_PRBS = 3;
+
+  function automatic logic [21:0] section_key(input logic [21:0] identifiers);
+    return {identifiers[7:0], identifiers[11:8], identifiers[17:12], identifiers[21:18]};
+  endfunction
+
+  function automatic logic [21:0] section_identifiers(input logic [21:0] key);
+    return {key[3:0], key[9:4], key[13:10], key[21:14]};
+  endfunction
+
+  function automatic logic [31:0] case_register(input int job, input logic [11:0] address);
+    for (int i = 0; i < case_register_count[job_slot[job]]; i++)
+      if (case_registers[job_slot[job]][i][43:32] == address)
+        return case_registers[job_slot[job]][i][31:0];
+    return 32'h0;
+  endfunction
+
+  // Changes one register of the job's case before program_job writes them.
+  task automatic set_case_register(input int job, input logic [11:0] address, input logic [31:0] value);
+    int slot;
+    int line;
+    slot = job_slot[job];
+    line = 0;
+    while (line < case_register_count[slot] && case_registers[slot][line][43:32] != address)
+      line = line + 1;
+    if (line == case_register_count[slot]) begin
+      if (line == REGISTER_LINES)
+        fatal($sformatf("%s: no room for register 0x%03h", case_name[slot], address));
+      case_register_count[slot] = line + 1;
+    end
+    case_registers[slot][line] = {address, value};
+    if (address == ST6_SECTIONS)
+      case_sections[slot] = int'(value[7:0]);
+  endtask
+
+  // Appends a block floating point section for the job to the section type 6 tape.
+  task automatic append_section(input int job, input logic [21:0] key, input logic [14:0] ue_id, input int prbs,
+                                input bit random_body, input logic [63:0] body);
+    int beats;
+    logic [63:0] data;
+    beats = 2 + prbs * (1 + (case_antennas[job_slot[job]] + 1) / 2);
+    for (int i = 0; i < beats; i++) begin
+      if (i == 0)
+        data = {2'b00, 8'(prbs), 10'(SECTION_START_PRB), 12'd0, 4'd0, 4'd6, 2'b00, section_identifiers(key)};
+      else if (i == 1)
+        data = {32'd0, 8'd0, 4'd1, 4'd0, 1'b0, ue_id};
+      else if (random_body)
+        data = {random_next(), random_next()};
+      else
+        data = body;
+      st6_tape[st6_length] = {i == beats - 1, data};
+      st6_owner[st6_length] = job;
+      st6_length = st6_length + 1;
+    end
+    job_st6_end[job] = st6_length;
+  endtask
+
+  // Job A takes its section up to the cut, where the timeout or an ABORT ends its override phase. Job B, for the next
+  // symbol, must accept and drop the rest of that section without counting it, take its own section behind it, and
+  // leave the stream drained. Cut 0 offers the whole section and lets ST6_TIMEOUT 16 end the phase, and a negative
+  // cut is drawn at random.
+  task automatic st6_cut_trial(input int first, input bit by_abort, input int cut, input bit random_body);
+    int a;
+    int b;
+    int section;
+    int length;
+    int taken;
+    int rest;
+    logic [31:0] identifiers;
+    logic [21:0] key;
+    logic [63:0] body;
+    logic [31:0] status;
+    logic [31:0] counts;
+    logic [31:0] errors;
+    string what;
+    a = first;
+    b = first + 1;
+
+    // job A and its section for UE 1
+    load_case("weak", a);
+    identifiers = case_register(a, JOB_ID);
+    key = section_key(identifiers[21:0]);
+    set_case_register(a, ST6_SECTIONS, 32'd1);
+    set_case_register(a, ST6_TIMEOUT, by_abort ? 32'd0 : (cut == 0 ? 32'd16 : 32'd64));
+
+    // the body reads as beat 0 of a section for a later symbol, with sectionType 15
+    body = {32'd0, 4'd0, 4'hF, 2'b00, section_identifiers(key + 22'd1001)};
+    section = st6_length;
+    append_section(a, key, case_register(a, UE_ID + 12'h4), CUT_PRBS, random_body, body);
+    length = st6_length - section;
+    if (cut < 0)
+      cut = 1 + int'(random_next() % (length - 1));
+    job_st6_accept_end[a] = cut == 0 ? job_st6_end[a] : section + cut;
+
+    // job B for the next symbol and its section for UE 0
+    load_case("weak", b);
+    set_case_register(b, JOB_ID, {10'd0, section_identifiers(key + 22'd1)});
+    set_case_register(b, ST6_SECTIONS, 32'd1);
+    set_case_register(b, ST6_TIMEOUT, 32'd5000);
+    append_section(b, key + 22'd1, case_register(b, UE_ID), NEXT_PRBS, 1'b1, 64'd0);
+    job_st6_accept_end[b] = job_st6_end[b];
+
+    // job A up to the cut
+    program_job(a);
+    arm_job(a);
+    st6_move(section, job_st6_accept_end[a]);
+    srs_move(job_srs_start[a], job_srs_end[a]);
+    if (by_abort) begin
+      while (job_st6_accepted[a] < cut) @(posedge clk);
+      repeat (32) @(posedge clk);
+
+      // st6_tready stays high inside the open section, so the job counts as cut only once the abort has acted
+      fork
+        begin
+          while (st6_tready) @(negedge clk);
+          cut_jobs();
+        end
+      join_none
+      write_register(COMMAND, ABORT);
+      read_status(status, "after ABORT inside a section");
+      if (status !== 32'h0000_1000)
+        fail($sformatf("STATUS 0x%08h after ABORT inside a section, expected idle and SRS_DROP", status));
+    end else begin
+      wait_complete(a);
+    end
+    taken = job_st6_accepted[a];
+    rest = length - taken;
+    what = $sformatf("section cut by the timeout after %0d of %0d beats", taken, length);
+    if (by_abort)
+      what = $sformatf("section cut by ABORT after %0d of %0d beats", taken, length);
+    if (taken == 0 || rest == 0 || (cut > 0 && taken != cut))
+      fatal($sformatf("%s, where the bench meant to cut it at beat %0d", what, cut));
+    if (st6_index != section + taken)
+      fatal($sformatf("%s: the stream stands at beat %0d", what, st6_index - section));
+    if (!by_abort) begin
+      case_expect[job_slot[a]][3] = 32'h0;
+      case_expect[job_slot[a]][4] = 32'h0;
+      case_expect[job_slot[a]][5] = 32'h5;
+      case_expect[job_slot[a]][6] = taken;
+      check_job(a);
+    end
+
+    $display("%s", what);
+
+    // the rest of the cut section goes to job B's override phase
+    for (int i = st6_index; i < section + length; i++)
+      st6_owner[i] = b;
+    case_expect[job_slot[b]][3] = 32'h1;
+    case_expect[job_slot[b]][4] = 32'h0;
+    case_expect[job_slot[b]][5] = 32'h1;
+    case_expect[job_slot[b]][6] = rest + job_st6_end[b] - (section + length);
+    st6_stop = job_st6_end[b];
+    program_job(b);
+    arm_job(b);
+    srs_move(job_srs_start[b], job_srs_end[b]);
+    wait_complete(b);
+    repeat (16) @(posedge clk);
+    read_register(ST6_COUNTS, counts);
+    read_register(ERRORS, errors);
+    if (counts !== 32'h0000_0001 || errors[31:16] !== 16'd0 || st6_index != st6_length)
+      fail($sformatf("%s: the next job took %0d sections, dropped %0d and counted %0d length errors, expected its own section alone, and %0d beats stay on the section type 6 stream",
+                     what, counts[15:0], counts[31:16], errors[31:16], st6_length - st6_index));
+    else
+      check_job(b);
+  endtask
+
+  task automatic test_st6_cut();
+    if (watchdog_cycles == 0)
+      watchdog_cycles = 150000;
+    power_up();
+    write_register(IRQ_ENABLE, 32'h7);
+    st6_cut_trial(0, 1'b0, 0, 1'b0);
+    st6_cut_trial(2, 1'b1, 4, 1'b0);
+
+    // random cut points and random body data
+    for (int trial = 0; trial < 6; trial++)
+      st6_cut_trial(2 * (trial % 2), trial % 2 == 1, -1, 1'b1);
+  endtask
+
+  // ABORT AND ARM AGAINST THE LAST WEIGHT BEAT
+  localparam int ABORT_EARLIEST = -10;
+  localparam int ABORT_LATEST = 6;
+  localparam int ARM_EARLIEST = -7;
+  localparam int ARM_LATEST = 4;
+
+  longint collision_offer_delay;   // first SRS offer after a fabric edge
+  longint collision_weights_delay; // last weight beat after the first SRS offer
+  bit collision_open;              // the test judges the SRS input itself
+  int collision_job;
+  bit collision_srs_ready;         // srs_tready seen high after the last weight beat
+
+  // Until the outcome is known the bench cannot tell the SRS monitor whether the input is to hold or drop, so the
+  // test hides the job from it while the command meets the last beat, and judges srs_tready itself.
+  always @(negedge clk) begin : collision_guard
+    if (collision_open) begin
+      srs_hold_expected = 1'b0;
+      active_job = -1;
+    end
+  end
+
+  always @(posedge clk) begin : collision_watch
+    if (collision_open && srs_tready && job_complete[collision_job])
+      collision_srs_ready = 1'b1;
+  end
+
+  // Runs the weak case with wgt_ready high and writes a command whose W handshake falls offset clk cycles after the
+  // job's last weight beat, as timed by the calibration run.
+  task automatic command_against_last(input int job, input logic [31:0] code, input int offset,
+                                      output logic [1:0] response);
+    longint reference;
+    longint handshake;
+    int shift;
+    load_case("weak", job);
+    program_job(job);
+    arm_job(job);
+    wait_armed(100);
+
+    // fabric_clk rises at odd cycles only, so the job starts a cycle later to reach every offset
+    fabric_step();
+    reference = cycle;
+    shift = int'((collision_offer_delay + collision_weights_delay + longint'(offset)) & 1);
+    repeat (shift) @(negedge clk);
+    srs_move(job_srs_start[job], job_srs_end[job]);
+    while (job_first_offer[job] < 0) @(posedge clk);
+    if (job_first_offer[job] != reference + shift + collision_offer_delay)
+      fatal($sformatf("the first SRS beat was offered at cycle %0d, not at %0d", job_first_offer[job],
+                      reference + shift + collision_offer_delay));
+    handshake = job_first_offer[job] + collision_weights_delay + offset;
+
+    // the master drives at the falling edge after the next fabric edge, and W is taken at the second fabric edge
+    axil_acquire();
+    @(negedge clk);
+    while (cycle < handshake - 5) @(negedge clk);
+    if (cycle != handshake - 5)
+      fatal($sformatf("offset %0d: too late to write the command", offset));
+    collision_job = job;
+    collision_srs_ready = 1'b0;
+    collision_open = 1'b1;
+    active_job = -1;
+    srs_hold_expected = 1'b0;
+    wgt_grace = 1'b1;
+    axil_call(1'b1, COMMAND, code, 4'hF, 0, 0, 0, 1'b0, 12'h0, 0);
+    response = answer_write_response;
+    axil_release();
+    if (write_data_cycle != handshake)
+      fatal($sformatf("offset %0d: the W handshake fell at cycle %0d, not at %0d", offset, write_data_cycle, handshake));
+    repeat (16) @(posedge clk);
+    @(negedge clk);
+    collision_open = 1'b0;
+    active_job = job;
+    wgt_grace = 1'b0;
+    if (job_complete[job] && job_last_weight[job] != handshake - offset)
+      fatal($sformatf("offset %0d: the last weight beat came at cycle %0d, the calibration run gave %0d", offset,
+                      job_last_weight[job], handshake - offset));
+  endtask
+
+  function automatic string offset_text(input int offset);
+    string cycles;
+    cycles = offset == 1 || offset == -1 ? "1 cycle" : $sformatf("%0d cycles", offset < 0 ? -offset : offset);
+    if (offset == 0)
+      return "at the last weight beat";
+    else if (offset < 0)
+      return {cycles, " before the last weight beat"};
+    return {cycles, " after the last weight beat"};
+  endfunction
+
+  task automatic test_abort_last();
+    longint reference;
+    logic [31:0] status;
+    logic [1:0] response;
+    int job;
+    int next;
+    int total;
+    int abort_passed;              // first offset at which an ABORT let the last beat through
+    int arm_passed;                // first offset at which an ARM was accepted
+    string what;
+    string reason;
+    if (watchdog_cycles == 0)
+      watchdog_cycles = 150000;
+    collision_open = 1'b0;
+    power_up();
+
+    // calibration: the same job with nothing against it
+    load_case("weak", 0);
+    program_job(0);
+    arm_job(0);
+    wait_armed(100);
+    fabric_step();
+    reference = cycle;
+    srs_move(job_srs_start[0], job_srs_end[0]);
+    wait_complete(0);
+    check_job(0);
+    collision_offer_delay = job_first_offer[0] - reference;
+    collision_weights_delay = job_last_weight[0] - job_first_offer[0];
+    total = int'(case_expect[job_slot[0]][2]);
+
+    // ABORT from before to after the last beat, cycle by cycle
+    abort_passed = ABORT_LATEST + 1;
+    for (int offset = ABORT_EARLIEST; offset <= ABORT_LATEST; offset++) begin
+      job = (offset - ABORT_EARLIEST + 1) % 2;
+      command_against_last(job, ABORT, offset, response);
+      read_status(status, "after ABORT against the last weight beat");
+      what = $sformatf("ABORT with its W handshake %s", offset_text(offset));
+      if (response !== OKAY)
+        fail($sformatf("%s answered %0d", what, response));
+      if (job_complete[job]) begin
+        $display("%s: the last beat came first", what);
+        if (abort_passed > offset)
+          abort_passed = offset;
+
+        // the bench follows the input's state as STATUS gives it, so the sweep goes on after a failure
+        srs_hold_expected = !status[12];
+        srs_dropping = status[12];
+        if (status !== 32'h0000_0004 || collision_srs_ready) begin
+          reason = "";
+          if (collision_srs_ready)
+            reason = " and srs_tready high";
+          fail($sformatf("%s: all %0d beats given with wgt_last, but STATUS 0x%08h%s, expected 0x00000004 (DONE, idle, the input in hold)",
+                         what, total, status, reason));
+        end
+      end else begin
+        $display("%s: the abort came first, %0d of %0d beats given", what, weight_count, total);
+        cut_jobs();
+        if (offset > 0)
+          fail($sformatf("%s stopped that beat, although the beat was due before it", what));
+        else if (offset > abort_passed)
+          fail($sformatf("%s stopped that beat, although an earlier ABORT did not", what));
+        if (status !== 32'h0000_1000)
+          fail($sformatf("%s: %0d of %0d beats given, but STATUS 0x%08h, expected 0x00001000 (no DONE, idle, SRS_DROP)",
+                         what, weight_count, total, status));
+        if (wgt_valid)
+          fail($sformatf("%s: wgt_valid still high after the abort", what));
+      end
+    end
+    if (abort_passed == ABORT_EARLIEST)
+      fail($sformatf("no ABORT from %s on came first, so the sweep misses the collision", offset_text(ABORT_EARLIEST)));
+
+    // ARM against the last beat. ARM and ABORT are writes of one register and reach the core alike, so an ARM one
+    // cycle later than the first ABORT that let the last beat through must find the core idle.
+    arm_passed = ARM_LATEST + 1;
+    for (int offset = ARM_EARLIEST; offset <= ARM_LATEST; offset++) begin
+      job = 2 * ((offset - ARM_EARLIEST) % 2);
+      next = job + 1;
+      load_case("weak", next);
+      command_against_last(job, ARM, offset, response);
+      read_status(status, "after ARM against the last weight beat");
+      what = $sformatf("ARM with its W handshake %s", offset_text(offset));
+      if (response === OKAY) begin
+        $display("%s: accepted", what);
+        if (arm_passed > offset)
+          arm_passed = offset;
+        if (!job_complete[job])
+          fail($sformatf("%s was accepted before the last beat was given", what));
+        if (status !== 32'h0000_0101)
+          fail($sformatf("%s: STATUS 0x%08h after it was accepted, expected 0x00000101 (armed)", what, status));
+        job_armed[next] = 1'b1;
+        job_arm_done[next] = 1'b1;
+        active_job = next;
+        cut_jobs();
+        write_register(COMMAND, ABORT);
+        read_status(status, "after ABORT of the armed job");
+        if (status !== 32'h0000_1000)
+          fail($sformatf("STATUS 0x%08h after ABORT of the armed job, expected idle and SRS_DROP", status));
+      end else begin
+        $display("%s: answered %0d", what, response);
+        srs_hold_expected = 1'b1;
+        if (response !== SLVERR)
+          fail($sformatf("%s answered %0d", what, response));
+        else if (offset > 0 || offset > abort_passed || offset > arm_passed) begin
+          reason = $sformatf("an ABORT %s already came after that beat", offset_text(abort_passed));
+          if (offset > arm_passed)
+            reason = "an earlier ARM was accepted";
+          if (offset > 0)
+            reason = "the last beat was given before it";
+          fail($sformatf("%s was refused as if the job still ran, although %s (STATUS 0x%08h)", what, reason, status));
+        end else if (status !== 32'h0000_0004)
+          fail($sformatf("%s: STATUS 0x%08h after it was refused, expected 0x00000004 (DONE, idle, the input in hold)",
+                         what, status));
+      end
+    end
+  endtask
+
+  // WRITES AND READS WITHDRAWN BY A FABRIC RESET
+  bit withdrawn_watch;
+  int withdrawn_edges;             // fabric edges since the transfer was offered
+  string withdrawn_response;       // first response seen, empty for none
+
+  always @(posedge fabric_clk) begin : withdrawn_monitor
+    if (withdrawn_watch) begin
+      withdrawn_edges = withdrawn_edges + 1;
+      if (withdrawn_response == "" && axil_bvalid)
+        withdrawn_response = $sformatf("axil_bvalid high at fabric edge %0d after the offer", withdrawn_edges);
+      if (withdrawn_response == "" && axil_rvalid)
+        withdrawn_response = $sformatf("axil_rvalid high at fabric edge %0d after the offer", withdrawn_edges);
+    end
+  end
+
+  // Offers a write or a read, and after the next clk edge asserts fabric_rst_n, with which the master lowers its
+  // valids before the slave has taken anything.
+  task automatic withdraw_by_fabric_reset(input bit do_write, input logic [11:0] address, input logic [31:0] data,
+                                          input string what);
+    axil_acquire();
+    fabric_step();
+    if (do_write) begin
+      axil_awaddr = address;
+      axil_awvalid = 1'b1;
+      axil_wdata = data;
+      axil_wstrb = 4'hF;
+      axil_wvalid = 1'b1;
+    end else begin
+      axil_araddr = address;
+      axil_arvalid = 1'b1;
+    end
+    withdrawn_edges = 0;
+    withdrawn_response = "";
+    withdrawn_watch = 1'b1;
+    @(posedge fabric_clk);
+    if (axil_awready || axil_wready || axil_arready)
+      fatal($sformatf("%s: the slave was ready at the first fabric edge, so nothing could be withdrawn", what));
+    @(posedge clk);
+    fabric_reset_begin();
+    repeat (3) @(posedge fabric_clk);
+    fabric_reset_end();
+    repeat (16) @(posedge fabric_clk);
+    @(negedge clk);
+    withdrawn_watch = 1'b0;
+    axil_release();
+    if (withdrawn_response != "")
+      fail($sformatf("%s: %s, with no handshake taken", what, withdrawn_response));
+  endtask
+
+  task automatic test_fabric_withdrawn();
+    logic [31:0] previous;
+    logic [31:0] status;
+    if (watchdog_cycles == 0)
+      watchdog_cycles = 60000;
+    withdrawn_watch = 1'b0;
+    power_up();
+    load_case("weak", 0);
+    run_job(0);
+
+    // CLEAR with DONE set
+    read_status(previous, "before the CLEAR");
+    withdraw_by_fabric_reset(1'b1, COMMAND, CLEAR, "CLEAR withdrawn by the fabric reset");
+    read_status(status, "after the withdrawn CLEAR");
+    if (status !== previous)
+      fail($sformatf("CLEAR withdrawn by the fabric reset before its handshake was carried out: STATUS 0x%08h, expected 0x%08h with DONE kept",
+                     status, previous));
+
+    // ARM with the job registers written
+    load_case("weak", 1);
+    program_job(1);
+    read_status(previous, "before the ARM");
+    withdraw_by_fabric_reset(1'b1, COMMAND, ARM, "ARM withdrawn by the fabric reset");
+    read_status(status, "after the withdrawn ARM");
+    if (status !== previous)
+      fail($sformatf("ARM withdrawn by the fabric reset before its handshake was carried out: STATUS 0x%08h, expected 0x%08h and the block not armed",
+                     status, previous));
+
+    // the symbol waits on the stream in the hold state, and the job runs only once it is armed
+    srs_move(job_srs_start[1], job_srs_end[1]);
+    repeat (4000) @(posedge clk);
+    if (job_srs_accepted[1] != 0)
+      fail($sformatf("%0d SRS beats accepted after the withdrawn ARM, expected the input to hold", job_srs_accepted[1]));
+    program_job(1);
+    arm_job(1);
+    wait_complete(1);
+    check_job(1);
+
+    // a read of STATUS
+    withdraw_by_fabric_reset(1'b0, STATUS, 32'h0, "read withdrawn by the fabric reset");
+    read_status(status, "after the withdrawn read");
+    if (status !== 32'h0000_0004)
+      fail($sformatf("STATUS 0x%08h after the withdrawn read, expected 0x00000004", status));
+  endtask
