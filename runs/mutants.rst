@@ -160,3 +160,14 @@ first version of the change, in which ``wgt_ready`` also reached the tail's load
 synthesis), drew a different sample and caught 25 of 30 over all modules, below the bar of 26; its fifth survivor was not
 recorded before the folder was reused, and that version was replaced after the review for timing, not for the
 mutants.
+
+Collision mends
+---------------
+
+On the RTL that mends the section type 6 rest, the abort against the last weight beat and the withdrawn AXI4-Lite
+requests, with the collision tests (commit 4557d15), ``make test JOBS=4`` passed: bench 16 of 16, coverage, and
+mutants 26 of 30 over all modules and 18 of 20 in control logic (one more proved equivalent, one set aside by rule).
+The survivors are the same mutations as before under new numbers, since the changed code moves the draw: 1, 7, 10
+and 16 over all modules, and in control logic 97 (``PARSE_SAMPLE`` case match stuck at 0 in ``flush_next`` of
+``srsce_st6``, the former 96) and 105 (the solver hazard compare, the former 103). No new survivor lies in the changed
+code.
