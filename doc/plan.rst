@@ -861,6 +861,9 @@ load (clock 6.020 mW), the die of 47,074 um2, and CI at 855 s. It misses the pla
 after three attempts (mapping against the clock, delay lines of alternate polarity, hold margins by class with the
 scan order by leaf), and the row stays in tb/pending. What remains is arithmetic: the MAC lane and the solver, with
 their multipliers on 4-bit slices, hold 16,997 and 24,059 cells against the plan's 7,000 and 6,000 (run p2).
+Release 1.3 (runs/run_r.rst), which mends three collisions at the ports, keeps the three goals that a layout shows:
+2,839 hold buffers, 22.928 mW of standard-cell power at full load (clock 6.049 mW) and the die of 47,074 um2. It has
+104,675 placed cells.
 
 Size
 ----
@@ -956,7 +959,7 @@ the bench (run ``test=workload``) and the units' own benches:
      - 13,465
    * - total, first SRS beat offered to last weight accepted
      - about 56,000, against 75,000 (82,000 at one lane)
-     - 55,823
+     - 55,819
 
 At the same load, with the section type 6 UE in 64 sections of 4 PRBs, a 256-PRB symbol takes 222,097 cycles
 (209.0 us) at one lane and 193,990 at three (runs/prb256_full_load.rst), within the 500 us slot. Run

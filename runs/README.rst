@@ -340,6 +340,27 @@ clocks before the clock tree. A record of each run that decided something is bes
      - pass (sign-off drc and lvs)
      - 104,434 placed, 2,509 hold buffers
      - release_1.2.rst
+   * - r1
+     - 646b02d (first version of the collision mends), ``make signoff JOBS=8`` from an empty folder
+     - detailed placement; stopped
+     - -144.3 ps (placement, ``wgt_ready`` to the job counters)
+     - -7.7 ns
+     - -35.0 ps
+     - not routed
+     - not run
+     - not read
+     - run_r.rst
+   * - r, release 1.3
+     - 5cface4 (collision mends), ``make signoff JOBS=8 SIGNOFF_JOBS=8`` from an empty folder, views committed
+       (5d2250f), then ``signoff run --release`` on its build
+     - GDS, views and their checks, own checks, SIGNOFF PASS with the release bars (30 passed)
+     - +15.7 ps (sign-off)
+     - not read
+     - +3.5 ps at FF, +9.0 ps at TT, +13.6 ps at SS (sign-off)
+     - 1 in the router's report (M2 spacing, not in the kit deck's markers)
+     - pass (sign-off drc and lvs)
+     - 104,675 placed, 2,839 hold buffers
+     - run_r.rst
 
 Runs b, c and d ran side by side at four threads each. The mutants are recorded in mutants.rst. Where the cells of
 release 1.1 sit, by unit and by class, is recorded in cells_1.1.rst (``scripts/cell_breakdown.py`` on run o's routed
@@ -365,3 +386,11 @@ again at 53%: die 256.392 x 183.6 um, core 252.072 x 179.28 um (doc/plan.rst, Fl
 top-level bench, its coverage (94.97% of lines, 94.73% of branches, as in release 1.1) and the mutants (26 of 30 and
 18 of 20 caught, the same survivors) pass on it. As before, an RTL change from here needs a reason from a report, a
 review or a failing test, written here with it.
+
+RTL change of release 1.3
+-------------------------
+
+Three collisions at the ports failed against doc/interface.rst on the RTL of 777fd28: a section type 6 section cut by
+the timeout or an abort, an ``ABORT`` against the last weight beat, and AXI4-Lite requests withdrawn by a fabric
+reset. The RTL was changed at their causes (646b02d, then 5cface4 for the timing of the abort), with a bench test for
+each that fails on 777fd28 and passes on 5cface4 (collisions.rst). The RTL is frozen again at 5cface4.
