@@ -55,7 +55,7 @@ Against release 1.1, from the release runs and run r (runs/release_1.2.rst has t
 | standard-cell power at full load, TT (clock) | 26.495 mW (6.019) | 22.865 mW (6.020) | 22.928 mW (6.049) | at most 23.845 mW: met |
 | die | 51,054 um2 | 47,074 um2 | 47,074 um2 | at most 47,074 um2: met |
 | detailed routing, 12 threads | 55:24, 42.1 GiB | 51:09, 37.0 GiB | 68:23, 36.9 GiB | recorded |
-| CI | 2,481 s at its last run before the job | 855 s in the CI run of da6e35d | not yet run (863 s in the CI run of 777fd28) | within 20 minutes |
+| CI | 2,481 s at its last run before the job | 855 s in the CI run of da6e35d | 1,003 s in a local run of `.ci/run` on 99710cb (CI prints its own) | within 20 minutes: met |
 
 Release 1.1 (runs/release_1.1.rst) is commit 649df10, signed off with the release bars (SIGNOFF PASS, 30 checks) in
 one `make release` from a clean checkout, whose rebuilt views equalled those of run o to the byte. It added, against
